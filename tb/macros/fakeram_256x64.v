@@ -1,0 +1,70 @@
+// Behavioural model of fakeram_256x64
+
+module fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg [BITS-1:0]   rd_out;
+  input  [ADDR_WIDTH-1:0] addr_in;
+  input                   we_in;
+  input  [BITS-1:0]       wd_in;
+  input                   clk;
+  input                   ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  reg     fault_on;
+  integer fault_addr;
+  integer fault_bit;
+  integer fault_value;
+  string  fault_path;
+  string  own_path;
+
+  // Arm one stuck bit when the plusarg names the end of this instance's path
+  initial begin
+    fault_on = 1'b0;
+    fault_addr = 0;
+    fault_bit = 0;
+    fault_value = 0;
+    own_path = $sformatf("%m");
+    if ($value$plusargs("mbist_fault=%s", fault_path)) begin
+      if (path_ends_with(own_path, fault_path)) begin
+        void'($value$plusargs("mbist_fault_addr=%d", fault_addr));
+        void'($value$plusargs("mbist_fault_bit=%d", fault_bit));
+        void'($value$plusargs("mbist_fault_value=%d", fault_value));
+        fault_on = (fault_addr >= 0) && (fault_addr < WORD_DEPTH) && (fault_bit >= 0) && (fault_bit < BITS);
+        $display("%m: stuck-at-%0d fault at address %0d bit %0d", fault_value, fault_addr, fault_bit);
+      end
+    end
+  end
+
+  // Match only at a hierarchy boundary
+  function automatic bit path_ends_with(input string path, input string suffix);
+    int start;
+    path_ends_with = 1'b0;
+    if (suffix.len() == 0 || suffix.len() > path.len())
+      return 1'b0;
+    start = path.len() - suffix.len();
+    if (path.substr(start, path.len() - 1) != suffix)
+      return 1'b0;
+    path_ends_with = (start == 0) || (path.substr(start - 1, start - 1) == ".");
+  endfunction
+
+  function automatic [BITS-1:0] apply_fault(input [BITS-1:0] word, input [ADDR_WIDTH-1:0] addr);
+    apply_fault = word;
+    if (fault_on && addr == fault_addr[ADDR_WIDTH-1:0])
+      apply_fault[fault_bit] = fault_value[0];
+  endfunction
+
+  // Write replaces the word, read returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= apply_fault(mem[addr_in], addr_in);
+      if (we_in)
+        mem[addr_in] <= apply_fault(wd_in, addr_in);
+    end
+  end
+
+endmodule
