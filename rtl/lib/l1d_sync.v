@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+
+module l1d_sync #(
+  parameter WIDTH = 1
+) (
+  input              clk,
+  input  [WIDTH-1:0] d,
+  output [WIDTH-1:0] q
+);
+
+  // The stages carry no reset. They track the source through a local reset,
+  // so the synchronized value is valid as soon as that reset ends.
+  reg [WIDTH-1:0] first_stage;
+  reg [WIDTH-1:0] second_stage;
+
+  always @(posedge clk) begin
+    first_stage <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule
