@@ -1,0 +1,374 @@
+Verification
+============
+
+The cache is verified at the top level by the testbench ``l1d_tb``, which
+drives every port of ``l1d_top`` the way the core, the L2, the AHB-Lite fabric
+and a JTAG controller would, and checks what comes back against the reference
+model in ``model/l1d_model.sv``. The testbench is written from
+``doc/interface.rst`` alone. It runs in Verilator with ``--binary --timing``,
+once for each of twelve runs, and a run passes when its last line is
+``BENCH PASS``.
+
+Testbench
+---------
+
+=====================  =======================================================
+file                   contents
+=====================  =======================================================
+model/l1d_model.sv     reference model (package ``l1d_model_pkg``)
+tb/l1d_tb.sv           top module ``l1d_tb``: clocks, resets, the design as
+                       ``dut``, and the runs and directed cases
+tb/l1d_tb_pkg.sv       common state, error reporting, random numbers
+tb/l1d_tb_core.sv      core driver: two load ports, the store port, wakes,
+                       and the traffic generators
+tb/l1d_tb_l2.sv        L2 and directory model on the four L2 channels
+tb/l1d_tb_ahb.sv       AHB-Lite master with pipelined transfers
+tb/l1d_tb_tap.sv       TAP driver, which also generates ``tck``
+tb/tb.mk               build and run targets
+=====================  =======================================================
+
+The clocks are ``clk`` at the period given by ``+period_ns`` (1.176 ns),
+``hclk`` at 2.5 ns and ``tck`` at 20 ns, with unrelated phases. ``rst_n`` is
+asserted and released at a random point inside a ``clk`` cycle, ``hresetn``
+is released 0.1 ns after an ``hclk`` edge, and ``trst_n`` is pulsed with
+``tck`` stopped. The core and L2 models drive from clocked processes. The
+AHB-Lite master and ``hresetn`` change 0.1 ns after the edge, because
+Verilator can run a task resumed by an edge before the design's processes of
+that edge, which would then sample its new values. The TAP driver changes
+``tms`` and ``tdi`` at the falling edge of ``tck``.
+
+The core driver keeps each load port busy from its own queue or from a
+generator. It retries a replay in the next cycle and a miss after the wake of
+its id, where a wake at the edge of the miss response counts. The store port
+works the same way from its own queue.
+
+The L2 model returns as many request and writeback credits as a run asks for
+(1 to 15, random in the random runs), spends the cache's 4 probe and 8 fill
+credits, and returns a credit for every beat after a random delay. It answers
+GetS with E, or with S when the run has other sharers, and GetM with M. It
+holds fills back when a run asks for it, sends probes to lines the cache holds
+or not, and writes, as another agent, lines that the cache cannot hold. A
+request for a line that it granted M is taken as a sign that the line's
+WbData is on its way, and the fill waits for that WbData. It
+drops its directory, its credits and every open request when ``l2_link_up``
+falls, and never sends a fill for a request cancelled that way.
+
+Running it
+----------
+
+From the repository root, ``make bench`` builds the testbench once into
+``build/tb/`` and runs all twelve entries with ``+period_ns=1.176``. It prints
+each run's verdict, its wall time and its figures, and fails if any run fails.
+To repeat one run, give its plusargs:
+
+.. code-block:: sh
+
+   make bench-one TEST="+test=races"
+   make bench-one TEST="+test=random +seed=2 +show_l2 +show_core"
+
+``+show_l2`` prints every L2 message with its edge, and ``+show_core`` every
+accepted access and load response. Edges are numbered from time zero, edge
+``k`` falling at ``(k + 0.5)`` clock periods. A run stops after eight errors.
+
+Reference model
+---------------
+
+The model holds two images of every line that a run touches: the L2's copy,
+and the settled view of the core, which holds every performed store. Accepted
+stores that are not yet known to be performed are kept in order for each
+line. A store becomes settled when a later load of its word hits, when
+``core_st_drained`` is seen high, or when line data that include it reach the
+L2. The value a load hit must return is the settled view with every pending
+store of its line applied, taken at the edge that accepts the load. A load
+accepted at the same edge as a store does not see it.
+
+Line data that leave the cache (WbData, PrbData) must equal the settled view
+plus some prefix of the line's pending stores, because stores to one line are
+performed in order. The model also keeps the directory that the L2 expects:
+I, S, or E/M for each line, at most one open request per id, the fill and
+FillAck of each request, and at most one open probe per line. Another agent
+may write a line only while the directory shows it invalid, no request or
+probe for it is open and no store to it is unpublished.
+
+A core-domain reset loses every line, so at the link's fall the settled view
+returns to the L2's copy and every pending store is dropped.
+
+Checks
+------
+
+==========================  ==================================================
+check                       rule
+==========================  ==================================================
+load data                   every hit returns the model's word
+latency and count           every accepted load has exactly one response, in
+                            order, at the sixth edge after the one that
+                            accepted it, and outputs are zero without
+                            ``resp_valid``
+same-bank loads             a port 1 load taken at the edge of a port 0 load
+                            to its bank is answered with replay
+miss id and wake            a miss carries ``{bank, set}`` of its address,
+                            and a wake of its id follows within 400 cycles of
+                            the fill arriving
+drained                     ``core_st_drained`` is low for four edges after a
+                            store with a nonzero mask is accepted, and while
+                            the L2 has a request without its fill
+credits                     no beat without a credit in either direction, and
+                            the cache returns its 4 probe and 8 fill credits
+                            within 20 cycles of the link rising
+message order               fills, WbData and PrbData have two beats with
+                            nothing between them, PrbAck and FillAck one beat
+                            without data
+protocol at the L2          one request per id until its FillAck, FillAck
+                            only after a fill, WbData and PrbData only for a
+                            line held in E or M, a probe response only for an
+                            open probe
+no byte lost                at the end of each random and reset run every
+                            word is read back, every held line is probed out,
+                            and the L2's copy must equal the model
+reset behaviour             core ports and responses are quiet from the
+                            second edge of ``rst_n``, the link rises 256 to
+                            280 cycles after release, and ``hreadyout`` is
+                            high with OKAY in ``hresetn``
+AHB-Lite                    ERROR responses are two cycles long, and a
+                            core-domain register answers within 16 wait
+                            states
+==========================  ==================================================
+
+Runs
+----
+
+The twelve runs are the plusargs strings below, in the order that
+``make bench`` runs them. The runs of MBIST plant their stuck bit through the
+macro models' plusargs, and ``+mbist_expect_macro`` tells the testbench the
+macro number it must report.
+
+==  ==============================================================  =============
+#   plusargs                                                        covers
+==  ==============================================================  =============
+1   ``+test=workload``                                              DR-11, power
+2   ``+test=fill_burst``                                            DR-05
+3   ``+test=random +seed=1``                                        DR-01 to 04
+4   ``+test=random +seed=2``                                        DR-01 to 04
+5   ``+test=races``                                                 DR-01 to 04,
+                                                                    08, 09, 11,
+                                                                    R2-1, 2, 4
+6   ``+test=reset_core``                                            DR-06, R2-3
+7   ``+test=reset_fabric``                                          DR-06
+8   ``+test=mbist_one +mbist_fault=u_bank3.u_data2.u_macro          DR-07
+    +mbist_fault_addr=91 +mbist_fault_bit=17 +mbist_fault_value=1
+    +mbist_expect_macro=32``
+9   ``+test=mbist_all +mbist_fault=u_bank6.u_tag1.u_macro           DR-07
+    +mbist_fault_addr=19 +mbist_fault_bit=40 +mbist_fault_value=0
+    +mbist_expect_macro=65``
+10  ``+test=registers``                                             counters
+11  ``+test=tap``                                                   TAP
+12  ``+test=miss_stream``                                           DR-05
+==  ==============================================================  =============
+
+Every directed case fits in the one ``races`` run, so the twelfth run is the
+sustained miss stream.
+
+workload
+   Every bank first takes in 32 lines (sets 0 to 7, four tags). The run then
+   has 13 phases of 256 cycles. In each phase one group of four banks takes
+   two loads and one store every cycle, and the other group merges fills. In
+   cycle ``c`` port 0 loads from bank ``g(c mod 4)`` of the active group,
+   port 1 from ``g(c+1 mod 4)`` and the store goes to ``g(c+2 mod 4)``. Loads
+   go to resident words not stored in the last 600 cycles. One store in four
+   goes to an absent line of sets 8 to 31, 15 per bank and phase, so that
+   the bank has misses to merge in its next phase, where the L2 sends their
+   fills back to back. The window is phases 1 to 12 (3,072 cycles, about
+   3.6 us). It prints ``accesses_per_cycle`` (load hits and accepted stores
+   per cycle, replays not counted), ``load_hit_latency`` (the largest number
+   of edges from acceptance to the edge at which the hit is sampled),
+   ``load_replays_per_cycle``, and ``workload_start_ns`` and
+   ``workload_end_ns``, which bound the window for the power analysis.
+fill_burst
+   Eight loads miss in every bank while the L2 holds the fills, then the 64
+   fills go back to back, one bank after another, and the run prints
+   ``fill_beats_per_cycle`` over the beats from the first to the last.
+random
+   Loads and stores with random masks over 48 lines (4 banks, 2 sets each, 6
+   tags), which forces evictions, for 20,000 cycles. The L2 grants S to a
+   third of GetS, sends probes at random legal times, lets other agents write
+   lines the cache does not hold, delays credits and fills and leaves gaps
+   between fill beats. Stores pause for 150 cycles in every 900 so that
+   drained rises. The run ends by reading back every word and probing every
+   held line out.
+races
+   The directed cases of the review findings, listed below, one after
+   another, then the final probe-out. ``r2_fill_after_reset`` is part of
+   ``reset_core``.
+reset_core
+   Two rounds of random traffic, each cut by ``rst_n`` while an AHB read of
+   LOADS is in progress and while the L2 holds the fill of a request. It
+   checks the ERROR response, the link's fall at the second edge, ERROR for
+   core-domain registers and the reset bit of STATUS while ``rst_n`` is low,
+   ERROR and the sweeping bit of STATUS during the sweep, the link's rise, the
+   credits, and that a load on each port and a store waiting in reset are
+   taken at the first edge at which the ports are ready.
+   Case ``r2_fill_after_reset`` follows.
+reset_fabric
+   MBIST on macro 12 is started, BYPASS is loaded, ``tck`` is stopped low and
+   ``trst_n`` pulsed. STATUS must still show MBIST running, the data register
+   must give IDCODE after the TAP restarts, and the run must end without a
+   fault. Then ``hresetn`` is asserted during a LOADS read in mid-traffic.
+   The transfer in the first ``hclk`` cycle after release must be taken, and
+   every counter must match the testbench's counts after the traffic.
+mbist_one
+   MBIST on the macro with the planted fault must report it at its macro and
+   address, in MBIST_STAT and MBIST_RESULT. During the run the core ports are
+   not ready, the link stays up and a probe gets PrbAck. A run on another
+   macro of the bank reports no fault. A run cut by ``rst_n`` leaves both
+   results clear. Random traffic away from the faulty bank follows.
+mbist_all
+   MBIST on all 80 macros reports the planted fault. After the sweep every
+   first load misses. A start with lines present is refused (MBIST_STAT,
+   STATUS bit 6, MBIST_RESULT), the last run's result stays, and those lines
+   still hit afterwards.
+registers
+   ID, STATUS, MBIST_RESULT and CONTROL at idle, then every counter after a
+   clear, during traffic (within the testbench's bounds) and after it.
+   Writes of 0 to CONTROL and writes to read-only registers change nothing
+   and get OKAY. Addresses outside the map and sizes other than a word get
+   the two-cycle ERROR. Pipelined NONSEQ and SEQ transfers, an IDLE transfer
+   and a transfer without ``hsel`` are answered correctly, and a write of 1
+   to CONTROL clears every counter.
+miss_stream
+   A sustained stream of misses to new lines, at most 32 loads outstanding
+   and a store to a new line every other cycle, so that evictions leave
+   clean lines (loaded) and modified ones (stored). After 1,500 cycles it
+   prints ``miss_stream_beats_per_cycle`` over 3,000 cycles, which has no
+   bound, and checks that modified victims were written back.
+tap
+   IDCODE after reset and through its instruction, the IR capture pattern
+   ``01``, BYPASS and every code without a register of its own acting as
+   BYPASS, MBIST_STAT before, during and after a run (256 and 32 words), a
+   start refused while a run is in progress without stopping it, a start
+   naming no macro (90), and reset by TMS from Run-Test/Idle and from
+   Shift-DR.
+
+The counters' wrap at 32 bits is not tested, because it needs 2\ :sup:`32`
+events.
+
+Directed cases
+--------------
+
+Every case checks its own outcome as well as the scoreboard, and waits for
+the cache and the L2 to be quiet before the next case.
+
+==============================  ======  ===========================================
+case                            finding what it does and checks
+==============================  ======  ===========================================
+dr01_byte_stores_one_word       DR-01   Eight byte stores to one word in
+                                        consecutive cycles, on a modified line and
+                                        on a pending one. The word read back holds
+                                        all eight bytes.
+dr01_store_before_fill          DR-01   A partial store 0 to 5 cycles before the
+                                        fill of its line is released, with E and S
+                                        grants. The stored bytes survive the merge,
+                                        and an S grant is followed by one GetM.
+dr01_store_before_probe         DR-01   A partial store 0 to 5 cycles before a
+                                        PrbInv or PrbShared of its modified line.
+                                        The PrbData holds the store, or a GetM
+                                        follows, and the word reads back new.
+dr02_two_misses_one_line        DR-02   Two loads to one absent line in consecutive
+                                        cycles on one port, on both ports, and in
+                                        one cycle. Only one GetS is sent.
+dr02_two_misses_one_set         DR-02   Two misses to two lines of one set in
+                                        consecutive cycles, by loads and by a store
+                                        and a load. Each line gets one request, the
+                                        second after the first line's FillAck.
+dr03_store_held_in_top          DR-03   16 stores to a bank that merges four fills
+                                        back to back, then a store to an idle bank
+                                        and a load of its word. The load returns
+                                        the held store's data.
+dr04_three_stores_around_merge  DR-04   Three stores to one word before, during and
+                                        after a merge, to different bytes and to
+                                        the whole word, at three spacings. The last
+                                        store wins.
+dr05                            DR-05   The ``miss_stream`` run and its figure.
+dr06                            DR-06   The ``reset_core`` and ``reset_fabric``
+                                        runs.
+dr07                            DR-07   The ``mbist_one`` and ``mbist_all`` runs.
+dr08_merges_end_together        DR-08   Merges in banks 2 and 6 whose fills are
+                                        released 0 to 21 cycles apart. Every miss
+                                        gets its wake and every load completes.
+dr09_staging_credits            DR-09   200 stores to one bank while it merges six
+                                        fills back to back. Every store is taken
+                                        and every word reads back right.
+dr11_store_then_loads           DR-11   A store to bank 4, then 40 loads to bank 4
+                                        every other cycle (no replay allowed) and
+                                        every cycle (at most 4 replays). The store
+                                        is then seen.
+r2_victim_probe                 R2-1    The cache's writeback credits are used up,
+                                        a fifth line evicts a modified one, and all
+                                        four old lines are probed. The victim gets
+                                        PrbAck after its WbData, the others
+                                        PrbData.
+r2_polling_store                R2-2    A store to bank 0 (a modified line, then an
+                                        absent one) with loads to bank 0 on both
+                                        ports every cycle. Drained rises, or the
+                                        GetM reaches the L2, within 64 cycles.
+r2_fill_after_reset             R2-3    A request whose fill the L2 holds when
+                                        ``rst_n`` pulses. No fill is sent for it,
+                                        and the next miss of the line gets one
+                                        request, one fill and the right data.
+r2_sequential_loads             R2-4    Port 0 reads words 0 to 7 of a resident
+                                        line in successive cycles while port 1 does
+                                        the same in another bank. Every load hits
+                                        without replay.
+==============================  ======  ===========================================
+
+Because the testbench cannot override parameters, ``dr09_staging_credits``
+runs at the staging depth set in ``rtl/lib/l1d_config.vh`` rather than at 4.
+
+Results
+-------
+
+The table gives ``make bench`` on the RTL as it stood before its first
+commit, built with the flags of the sign-off command. Wall times are for one
+run on one core.
+
+=====================  =======  ======  ======================================
+run                    verdict  time    figures
+=====================  =======  ======  ======================================
+workload               pass     0.31 s  accesses_per_cycle 3.000,
+                                        load_hit_latency 6,
+                                        load_replays_per_cycle 0.000
+fill_burst             pass     0.02 s  fill_beats_per_cycle 1.000
+random, seed 1         pass     0.46 s
+random, seed 2         pass     0.55 s
+races                  pass     0.19 s
+reset_core             pass     0.18 s
+reset_fabric           pass     0.22 s
+mbist_one              pass     0.30 s
+mbist_all              pass     0.18 s
+registers              pass     0.16 s
+tap                    pass     0.45 s
+miss_stream            pass     0.17 s  miss_stream_beats_per_cycle 0.566
+=====================  =======  ======  ======================================
+
+All twelve runs together took 3.4 s. Beyond the twelve, random seeds 3 to 42,
+``reset_core`` seeds 2 to 16 and ``races``, ``reset_fabric`` and
+``registers`` seeds 2 to 6 also pass on this RTL.
+
+The checks were seen to fail on earlier states of the RTL, which is how they
+are known to work: ``core_st_drained`` high at the edge after a store
+(``races``), a request sent one edge before the FillAck of the previous
+request of its id (``random`` seed 1), a store that was not performed while
+loads to its bank came every cycle (``r2_polling_store``), load data and
+WbData that lacked stores during a rewrite of the bank, and a workload that
+replayed a third of its loads (2.665 accesses per cycle). All of them have
+passed since. The request ordering was not seen again in 40 seeds, but it
+depends on timing, so it is not known to be fixed. The testbench's own faults found on the way were an AHB master that
+drove its address phase at the edge it sampled (every read came one transfer
+late), directory updates on a request while a probe of its line was open,
+a fill held for a whole bank while a new request in that bank was awaited,
+and counter comparisons made while the L2 still sent probes. A stuck bit
+planted in a data macro under the workload, and a wrong expected macro in
+``mbist_one``, both make the run fail.
+
+What is not checked: the counters' wrap, the exact cycles of the initial
+credits, ``dr09_staging_credits`` at a staging depth other than the built
+one, and the gate-level and mutant runs, which the sign-off command makes.

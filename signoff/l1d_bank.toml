@@ -1,0 +1,48 @@
+include = "signoff/l1d_bank.limits.toml"
+design = "designs/l1d_bank.json"
+
+[files]
+synth = "build/l1d_bank/synth/l1d_bank.v"
+def = "build/l1d_bank/l1d_bank_placed.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_bank/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/l1d_bank/mbist.sdc"]
+
+# Port budgets, derived from the top's pipeline in the bank budgets page
+[[timing.port]]
+name = "*"
+input_ns = [0.040, 0.600]
+output_ns = [0.000, 0.640]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/macros/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after the first global placement; the RTL ties scan_out low"
