@@ -1,0 +1,31 @@
+Runs
+====
+
+Slacks are at the slow corner with an ideal clock unless a row says
+otherwise, hold at the fast corner. Area is cells and macros, taps included.
+Placement overflow is the global placer's density overflow, not routing
+overflow, since nothing is routed yet.
+
+===========  ========================================================  ========  ========  =====  ========  ===  ==========
+run          stage                                                     WNS (ps)  TNS (ps)  hold   overflow  DRC  area (um2)
+===========  ========================================================  ========  ========  =====  ========  ===  ==========
+first-d8     synthesis, depth 8, first RTL (estimate)                  +1        n/a       n/a    n/a       n/a  5,902
+sweep-d12    synthesis, depth 12 (estimate)                            +3        n/a       n/a    n/a       n/a  6,315
+leaves-d8    detailed placement, depth 8, 121.2 x 99.4 um              +44.4     0         +10.3  0.10      n/a  6,585
+outline-d12  detailed placement, depth 12, 121.2 x 111.8 um            -3.1      -3.1      +12.7  0.099     n/a  7,029
+sized-d12    same, scan flops free for sizing                          +24.0     0         +11.5  0.099     n/a  7,035
+newer-d12    same, newer RTL (20,782 cells)                            +29.6     0         +12.8  0.099     n/a  7,042
+ungated-d12  synthesis, depth 12, committed RTL (estimate)             +1        n/a       n/a    n/a       n/a  6,435
+gated-d12    synthesis, depth 12, clock gating (estimate)              +2        n/a       n/a    n/a       n/a  6,024
+gated-d8     detailed placement, gated, depth 8, 121.2 x 101.0 um      +31.8     0         +13.3  0.0995    n/a  6,351
+gated-d10    detailed placement, gated, depth 10, 121.2 x 103.7 um     +22.3     0         +13.4  0.0992    n/a  6,545
+gated-first  detailed placement, gated, depth 12, 121.2 x 111.8 um     +10.5     0         +14.0  not kept  n/a  6,731
+ungated-d12  detailed placement, no gates, depth 12, 121.2 x 106.9 um  +33.7     0         +12.8  0.0999    n/a  7,162
+gated-d12    detailed placement, gated, depth 12, 121.2 x 106.9 um     +24.3     0         +11.5  0.0997    n/a  6,731
+ci-d12       same, from an empty build folder                          +24.3     0         +11.5  0.0997    n/a  6,731
+===========  ========================================================  ========  ========  =====  ========  ===  ==========
+
+Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
+depth), ``l1d_bank_placement.rst`` (outline, utilization and timing at
+placement) and ``l1d_bank_ci_path.rst`` (times of the bank's CI steps). Each
+names the runs of its rows.
