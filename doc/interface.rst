@@ -221,7 +221,13 @@ Protocol seen at the L2
 - The writeback channel is in order. A modified line that is evicted is sent
   as WbData. A probe that meets a line being evicted is answered only after
   the line's WbData has been sent, so the PrbAck follows the data.
-- Clean lines are evicted silently.
+- Clean lines are evicted silently. A miss takes an invalid way of its set
+  first, and otherwise the way that the pseudo-LRU bits name.
+- A request and a writeback travel on different channels, so a GetS or GetM
+  for a line can reach the L2 before the WbData of an earlier eviction of the
+  same line. The L2 must treat a request from the cache for a line that its
+  directory lists as modified in the cache as a sign that the WbData is in
+  flight, and wait for it before answering.
 - Fills, probes and writebacks never wait for core requests. Only the core
   ports are back-pressured.
 
@@ -285,7 +291,8 @@ inserts wait states (at most 16 ``hclk`` cycles). An access to an address
 that is not in the table, or with a size other than a word, gets a two-cycle
 ERROR response. An access to a core-domain register while the core domain is
 in reset gets an ERROR response too, and so does one that is in progress when
-the core domain enters reset.
+the core domain enters reset. The core domain counts as in reset from the
+assertion of ``rst_n`` until ``l2_link_up`` is high again, as STATUS shows it.
 
 ======  ==============  ====  ====  =========================================
 offset  register        dom.  acc.  contents
@@ -373,9 +380,15 @@ up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
 A run on all macros steps through 256 addresses, and a 32-word macro takes
 part only at addresses 0 to 31.
 
+A run performs ten operations at each address, so a run on all macros takes
+about 2,600 ``clk`` cycles, and the sweep after it 256 more.
+
 A start is refused, and MBIST_STAT reports refused, unless every bank has had
 no line allocated and no miss outstanding since its last sweep, the link is
-up, and no run is in progress. The TAP's request crosses into the core domain,
+up, and no run is in progress. A start with bit 1 clear and a macro number of 80 or more enables no macro: it
+steps through the addresses and ends with no fault. A refused start leaves the last run's result
+(done, fail, macro, address) as it was and does not disturb a run in progress.
+The next accepted start clears refused. The TAP's request crosses into the core domain,
 so a run begins within 10 ``clk`` cycles of Update-DR.
 
 While MBIST runs, the core ports are not ready, the cache answers every probe
