@@ -15,8 +15,9 @@ Outline
 
 The height was sized for 54% utilization from a first placement of the gated
 netlist at the earlier outline (121.176 x 111.78 um, run ``gated-first``),
-which gave the growth from synthesis to placement. Utilization counts cells, taps and macros over
-the core. The macros' LEF area is used, since their Liberty area is smaller.
+which gave the growth from synthesis to placement. Utilization counts cells,
+taps and macros over the core. The macros' LEF area is used, since their
+Liberty area is smaller.
 
 ==============================================  ==============
 item                                            value
@@ -55,6 +56,7 @@ global placement overflow           0.0997
 scan chains                         1,256, 1,257, 1,256 and 1,257 flops
 equivalence with the RTL            proved (``l1d_bank_equivalence``)
 early sign-off                      SIGNOFF PARTIAL, every check run passes
+                                    (``signoff/l1d_bank.toml``)
 floorplan check                     passes (``l1d_bank_check``)
 ==================================  ==========================================
 
@@ -65,15 +67,16 @@ functional period so that shift paths get hold repair, so this path stands
 for no real constraint. In the ``shift`` mode the period is 10 ns. The worst
 path but those of ``scan_en`` runs 14 cells from the store queue's
 ``next_issue`` index into the address of ``u_tag2``, through the issue
-address multiplexer and the B1 arbitration. The worst hold paths end on the SRAMs' inputs, which need
-50 ps of hold, from ``u_mbist.mode`` through one gate.
+address multiplexer and the B1 arbitration. The worst hold paths end on the
+SRAMs' inputs, which need 50 ps of hold, from ``u_mbist.mode`` through one
+gate.
 
 Abstract
 --------
 
 ``make -f flow/l1d_bank.mk l1d_bank_abstract`` writes ``l1d_bank.lef`` and a
 timing view for each of SS, TT and FF into ``build/l1d_bank/abstract``. Each
-view is written in a laypnr session that loads only its own corner, from
+view is written in a layout session that loads only its own corner, from
 ``flow.sdc`` without the input driver. The clock to ``wake_set[3]`` reads
 234, 153 and 109 ps in the three views at the smallest load, so each view
 carries its own corner's delays. The views include the constraints' 5% and

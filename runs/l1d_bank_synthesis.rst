@@ -100,5 +100,9 @@ repair, with wires by fan-out alone, and means nothing for the layout.
 
 Each depth rests on one synthesis and one placement. An earlier sweep of
 depths 4 to 12, without gates and on an earlier RTL, gave 15,392 to 20,653
-cells and pointed to 12 as well (run ``sweep-d12`` at depth 12). The testbench was not run at depth 12 for
-this record. Log lines are in ``tools/logs/l1d_bank_synth_depths.txt``.
+cells and pointed to 12 as well (run ``sweep-d12`` at depth 12). Log lines
+are in ``tools/logs/l1d_bank_synth_depths.txt``.
+
+With the header at 12, the testbench's twelve runs pass on the RTL (``make
+bench``), with 3.000 accesses and 1.000 fill beats per cycle and a load hit
+latency of 6 cycles. The netlist was not simulated.

@@ -1,0 +1,44 @@
+# cudweed-l1d
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/l1d_bank.mk
+include flow/l1d_top.mk
+include tb/tb.mk
+-include model/murphi/model.mk
+
+CI_OUT := build/ci
+
+.PHONY: help ci ci-function ci-bank ci-top ci-early signoff-bank signoff-top
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make bench         the testbench's twelve runs on the RTL"
+	@echo "make model         the protocol models"
+	@echo "make l1d_bank_place, l1d_top_place   each level through placement"
+
+# Bench, design and lock at both levels, mutants at the top
+ci-function:
+	signoff run signoff/l1d_bank.toml --only lock,design,bench --out $(CI_OUT)/bank_function
+	signoff run signoff/l1d_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top_function
+
+# The bank through placement, its floorplan check, equivalence and views for the top
+ci-bank:
+	$(MAKE) --no-print-directory l1d_bank_def
+	$(MAKE) --no-print-directory l1d_bank_check
+	$(MAKE) --no-print-directory l1d_bank_check_bad
+	$(MAKE) --no-print-directory l1d_bank_equivalence
+	$(MAKE) --no-print-directory l1d_bank_abstract
+
+# The top's own logic synthesized against the bank's views
+ci-top: ci-bank
+	$(MAKE) --no-print-directory l1d_top_synth
+
+# Constraints and taps before routing, at both levels
+ci-early: ci-bank ci-top
+	signoff run signoff/l1d_bank.toml --early build/l1d_bank/l1d_bank_placed.def --out $(CI_OUT)/bank_early
+	signoff run signoff/l1d_top.toml --early build/l1d_top/synth/l1d_top.v --out $(CI_OUT)/top_early
+
+ci: ci-function ci-bank ci-top ci-early
+	@echo "ci: all steps passed"
