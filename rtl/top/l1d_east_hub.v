@@ -77,7 +77,7 @@ module l1d_east_hub (
 
   // Requests
   wire        request_taken;
-  wire [26:0] fill_ack_held;
+  wire [152:0] wb_held;
 
   l1d_east_request_arbiter u_request (
     .clk           (clk),
@@ -88,7 +88,7 @@ module l1d_east_hub (
     .miss_addr     (bank_miss_addr),
     .miss_ready    (bank_miss_ready),
     .request_taken (request_taken),
-    .fill_ack_held (fill_ack_held),
+    .wb_held       (wb_held),
     .l2_req_valid  (l2_req_valid),
     .l2_req_kind   (l2_req_kind),
     .l2_req_addr   (l2_req_addr),
@@ -182,7 +182,7 @@ module l1d_east_hub (
     .ack_addr       (ack_addr),
     .ack_taken      (ack_taken),
     .fill_ack_sent  (fill_ack_sent),
-    .fill_ack_held  (fill_ack_held),
+    .wb_held        (wb_held),
     .writeback_sent (writeback_sent),
     .l2_wb_valid    (l2_wb_valid),
     .l2_wb_kind     (l2_wb_kind),
@@ -193,9 +193,10 @@ module l1d_east_hub (
     .l2_wb_credit   (l2_wb_credit)
   );
 
-  // Count lines pending as requests taken from the banks less FillAcks sent. A request
-  // still waiting at a bank's miss port counts too.
+  // Count lines pending as requests taken from the banks less FillAcks sent, both a cycle
+  // late. A request still waiting at a bank's miss port counts too.
   reg       taken_q;
+  reg       acked_q;
   reg       miss_waiting_q;
   reg [8:0] outstanding_q;
   reg       lines_pending_q;
@@ -203,13 +204,15 @@ module l1d_east_hub (
   always @(posedge clk) begin
     if (!rst_n || !link_up_q) begin
       taken_q         <= 1'b0;
+      acked_q         <= 1'b0;
       miss_waiting_q  <= 1'b0;
       outstanding_q   <= 9'd0;
       lines_pending_q <= 1'b0;
     end else begin
       taken_q         <= request_taken;
+      acked_q         <= fill_ack_sent;
       miss_waiting_q  <= |bank_miss_valid;
-      outstanding_q   <= outstanding_q + {8'd0, taken_q} - {8'd0, fill_ack_sent};
+      outstanding_q   <= outstanding_q + {8'd0, taken_q} - {8'd0, acked_q};
       lines_pending_q <= (outstanding_q != 9'd0) | taken_q | miss_waiting_q;
     end
   end

@@ -9,13 +9,16 @@ module l1d_east_request_arbiter (
   input  [295:0] miss_addr,
   output [7:0]   miss_ready,
   output         request_taken,
-  input  [26:0]  fill_ack_held,
+  input  [152:0] wb_held,
   output         l2_req_valid,
   output         l2_req_kind,
   output [39:0]  l2_req_addr,
   output [7:0]   l2_req_id,
   input          l2_req_credit
 );
+
+  localparam [1:0] KIND_PRB_ACK  = 2'd1;
+  localparam [1:0] KIND_FILL_ACK = 2'd3;
 
   reg [7:0] grant_q;
   reg [7:0] above_q;
@@ -47,13 +50,22 @@ module l1d_east_request_arbiter (
   wire [48:0] stage_data;
   wire        send;
   wire [48:0] head_data;
-  wire [7:0]  head_id = head_data[7:0];
+  wire [39:0] head_addr = head_data[47:8];
+  wire [7:0]  head_id   = head_data[7:0];
 
-  // Hold a request while a FillAck for its id waits on the writeback channel, so that
-  // the L2 sees the FillAck first
-  wire hold = (fill_ack_held[26] & (fill_ack_held[25:18] == head_id)) |
-              (fill_ack_held[17] & (fill_ack_held[16:9] == head_id)) |
-              (fill_ack_held[8] & (fill_ack_held[7:0] == head_id));
+  // Hold a request while the writeback channel still holds a FillAck for its id or the data
+  // of its line, so that the L2 sees those first
+  reg hold;
+  integer k;
+  always @(*) begin
+    hold = 1'b0;
+    for (k = 0; k < 3; k = k + 1) begin
+      if (wb_held[51*k + 50] &&
+          ((wb_held[51*k + 48 +: 2] == KIND_FILL_ACK && wb_held[51*k +: 8] == head_id) ||
+           (wb_held[51*k + 48 +: 2] != KIND_PRB_ACK && wb_held[51*k + 8 +: 40] == head_addr)))
+        hold = 1'b1;
+    end
+  end
 
   l1d_east_channel_queue #(.STAGE_WIDTH(49), .WIDTH(49)) u_queue (
     .clk         (clk),

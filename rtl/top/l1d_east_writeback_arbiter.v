@@ -15,7 +15,7 @@ module l1d_east_writeback_arbiter (
   input  [39:0]  ack_addr,
   output         ack_taken,
   output         fill_ack_sent,
-  output [26:0]  fill_ack_held,
+  output [152:0] wb_held,
   output         writeback_sent,
   output         l2_wb_valid,
   output [1:0]   l2_wb_kind,
@@ -107,10 +107,11 @@ module l1d_east_writeback_arbiter (
   assign l2_wb_last  = head_data[256];
   assign l2_wb_data  = head_data[255:0];
 
-  // FillAcks still held here, for the request arbiter
-  assign fill_ack_held = {stage_valid & stage_ack, stage_id,
-                          held_valid[1] & (tail_data[306:305] == KIND_FILL_ACK), tail_data[264:257],
-                          held_valid[0] & (head_data[306:305] == KIND_FILL_ACK), head_data[264:257]};
+  // Beats still held here, for the request arbiter: valid, kind, line address and id of
+  // the stage, the queue tail and the queue head
+  assign wb_held = {stage_valid, stage_kind, stage_addr, stage_bank, stage_id,
+                    held_valid[1], tail_data[306:257],
+                    held_valid[0], head_data[306:257]};
 
   // Hold the grant on one requester from the first beat to the last. Otherwise grant round
   // robin among the requesters seen in the last cycle and not served at its end, so that

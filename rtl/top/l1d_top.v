@@ -211,7 +211,9 @@ module l1d_top (
 
   assign wake_chain[4] = 6'd0;
 
-  // Writeback collection chains along the margins, gated by the east hub's grant
+  // Writeback collection chains along the margins, gated by the east hub's grant. The grant
+  // crosses the row and the beat comes back to the east hub in one cycle, the longest wire
+  // path of the top (about 960 um to and from column 0).
   wire [295:0] wb_north_chain [0:4];
   wire [295:0] wb_south_chain [0:4];
 

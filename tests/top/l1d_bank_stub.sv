@@ -120,7 +120,16 @@ module l1d_bank (
     end else begin
       // Stores are seen by loads that arrive with them, and credited four cycles later
       st_credit <= 0;
-      if (st_valid) begin
+      if (st_valid && st_mask == 8'h20) begin
+        // Evict the line with WbData and ask for it again at once
+        logic [4:0] set;
+        set = st_addr[7:3];
+        wb_fifo.push_back('{kind: 2'd0, addr: st_addr[39:3], last: 1'b0, data: 256'd1});
+        wb_fifo.push_back('{kind: 2'd0, addr: st_addr[39:3], last: 1'b1, data: 256'd2});
+        miss_fifo.push_back('{kind: 1'b0, addr: st_addr[39:3]});
+        present[set] = 0; dirty[set] = 0; pending[set] = 1; pend_tag[set] = st_addr[39:8];
+        store_delay.push_back(4);
+      end else if (st_valid) begin
         logic [4:0] set; logic [2:0] word;
         set = st_addr[7:3]; word = st_addr[2:0];
         for (int i = 0; i < 8; i++)

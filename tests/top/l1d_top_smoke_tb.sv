@@ -80,6 +80,7 @@ module l1d_top_smoke_tb;
   int req_credits_held = 0, wb_credits_held = 0, fill_credits = 0, prb_credits = 0;
   int fill_delay = 12;
   bit fills_paused = 0;
+  bit wb_credits_paused = 0;
   typedef struct { logic [39:0] line; logic [7:0] id; int due; } pending_t;
   pending_t fill_jobs[$];
   typedef struct { logic [1:0] kind; logic [39:0] addr; logic [7:0] id; logic last; logic [255:0] data; } wb_beat_t;
@@ -104,7 +105,7 @@ module l1d_top_smoke_tb;
       l2_req_credit <= 0;
       if (req_credit_due.size() > 0 && req_credit_due[0] <= cycle) begin void'(req_credit_due.pop_front()); l2_req_credit <= 1; end
       l2_wb_credit <= 0;
-      if (wb_credit_due.size() > 0 && wb_credit_due[0] <= cycle) begin void'(wb_credit_due.pop_front()); wb_credit_due.push_back(cycle + 3); l2_wb_credit <= 1; end
+      if (wb_credit_due.size() > 0 && wb_credit_due[0] <= cycle && !wb_credits_paused) begin void'(wb_credit_due.pop_front()); wb_credit_due.push_back(cycle + 3); l2_wb_credit <= 1; end
       if (l2_req_valid) begin
         fill_jobs.push_back('{line: l2_req_addr, id: l2_req_id, due: cycle + fill_delay});
         req_credit_due.push_back(cycle + 2);
@@ -139,6 +140,17 @@ module l1d_top_smoke_tb;
     if (l2_link_up && link_rise_cycle < 0) link_rise_cycle = cycle;
     if (l2_fill_credit && fill_credit_cycles.size() < 8) fill_credit_cycles.push_back(cycle);
     if (l2_prb_credit && probe_credit_cycles.size() < 4) probe_credit_cycles.push_back(cycle);
+  end
+
+  // WbData taken from a bank must reach the L2 before any request for its line
+  int wb_owed[logic [39:0]];
+  always @(posedge clk) begin
+    for (int b = 0; b < 8; b++)
+      if (dut.wb_valid[b] && dut.wb_ready[b] && dut.wb_kind[2*b +: 2] == 2'd0)
+        wb_owed[{dut.wb_addr[37*b +: 37], b[2:0]}]++;
+    if (l2_wb_valid && l2_wb_kind == 2'd0) wb_owed[l2_wb_addr]--;
+    if (l2_req_valid && wb_owed.exists(l2_req_addr) && wb_owed[l2_req_addr] > 0)
+      fail($sformatf("request for line %h ahead of its WbData", l2_req_addr));
   end
 
   // Response check: fixed latency of six edges from the accepting edge
@@ -328,6 +340,29 @@ module l1d_top_smoke_tb;
 `endif
 
 `ifdef SMOKE_STUBS
+    // Eviction and a request for the same line while the writeback channel has no credit
+    $display("smoke: request held behind WbData of its line");
+    begin
+      int seen;
+      wb_credits_paused = 1;
+      for (int k = 0; k < 4; k++) begin
+        while (prb_credits == 0) @(posedge clk);
+        l2_prb_valid <= 1; l2_prb_kind <= 1'b0; l2_prb_addr <= {32'h5150 + k, 5'd3, 3'd6};
+        prb_credits--;
+        @(posedge clk);
+        l2_prb_valid <= 0;
+      end
+      repeat (20) @(posedge clk);
+      store(address(32'h5151, 6, 5, 0), 64'd0, 8'h20);
+      repeat (40) @(posedge clk);
+      seen = 0;
+      foreach (fill_jobs[i]) if (fill_jobs[i].line == address(32'h5151, 6, 5, 0) >> 6) seen = 1;
+      if (seen) fail("the request went out while its WbData waited");
+      wb_credits_paused = 0;
+      repeat (60) @(posedge clk);
+      if (wb_owed[address(32'h5151, 6, 5, 0) >> 6] != 0) fail("WbData not delivered");
+    end
+
     // Fill the store queue behind a bank that holds its credits, then read every store back
     $display("smoke: store queue full");
     begin
