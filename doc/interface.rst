@@ -223,11 +223,11 @@ Protocol seen at the L2
   the line's WbData has been sent, so the PrbAck follows the data.
 - Clean lines are evicted silently. A miss takes an invalid way of its set
   first, and otherwise the way that the pseudo-LRU bits name.
-- A request and a writeback travel on different channels, so a GetS or GetM
-  for a line can reach the L2 before the WbData of an earlier eviction of the
-  same line. The L2 must treat a request from the cache for a line that its
-  directory lists as modified in the cache as a sign that the WbData is in
-  flight, and wait for it before answering.
+- A line granted E becomes M at the first store to it without a message, so
+  the L2 must accept WbData and PrbData for a line that it granted E.
+- The cache sends no GetS or GetM for a line before the WbData of an earlier
+  eviction of the same line has been sent on ``l2_wb_``, so the L2 can take
+  the two channels in the order in which their beats arrive.
 - Fills, probes and writebacks never wait for core requests. Only the core
   ports are back-pressured.
 
@@ -322,7 +322,7 @@ can be read at any time:
 bit  meaning
 ===  ==================================================================
 0    ``l2_link_up``
-1    the core domain is in reset
+1    ``rst_n`` is asserted, as seen through its synchronizer
 2    a bank is sweeping
 3    MBIST is running
 4    the last MBIST run has ended
@@ -391,9 +391,13 @@ steps through the addresses and ends with no fault. A refused start leaves the l
 The next accepted start clears refused. The TAP's request crosses into the core domain,
 so a run begins within 10 ``clk`` cycles of Update-DR.
 
-While MBIST runs, the core ports are not ready, the cache answers every probe
-with PrbAck, and ``l2_link_up`` stays high. When the run ends every bank
-sweeps again (256 cycles), so the contents are empty and the result stays in
+When a start is accepted the core ports close first. MBIST takes the macros
+only once no store is buffered and every bank is still empty some cycles
+later; otherwise the start is refused. While MBIST runs, the core ports are
+not ready, the cache answers every probe with PrbAck, and ``l2_link_up``
+stays high. When the run ends every bank sweeps again (256 cycles), so the
+contents are empty. ``l2_link_up`` is low during that sweep, as after a
+reset, and the cache issues its initial credits again when it rises and the result stays in
 MBIST_STAT and MBIST_RESULT until the next start or a core-domain reset.
 
 Resets
@@ -493,11 +497,13 @@ Bank port timing:
   bank does not answer, so the top can OR the banks' responses.
 - ``wake_valid`` and ``wake_set`` name one pending wake. The top grants one
   bank a cycle and never the same bank in two cycles running. The bank clears
-  the bit at the edge at which it samples ``wake_grant`` high, and its outputs
-  show the next pending wake from the following edge.
+  the bit at the edge at which it samples ``wake_grant`` high. Its outputs may
+  change at that edge and are valid again one edge later.
 - The top holds ``STAGING_DEPTH`` store credits for each bank and spends one
   for each store sent. The bank pulses ``st_credit`` once for each store that
   it has written.
+- A load sampled at edge ``e`` sees every store that the bank sampled at edge
+  ``e+1`` or earlier. A store sampled later is younger and is not seen.
 - ``mbist_fail`` shows the result of a read that the bank sampled at its pins
   three edges earlier, and is zero otherwise.
 - The bank sweeps for 256 cycles after ``rst_n`` is released and after

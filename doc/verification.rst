@@ -333,25 +333,25 @@ run on one core.
 =====================  =======  ======  ======================================
 run                    verdict  time    figures
 =====================  =======  ======  ======================================
-workload               pass     0.31 s  accesses_per_cycle 3.000,
+workload               pass     0.16 s  accesses_per_cycle 3.000,
                                         load_hit_latency 6,
                                         load_replays_per_cycle 0.000
-fill_burst             pass     0.02 s  fill_beats_per_cycle 1.000
-random, seed 1         pass     0.46 s
-random, seed 2         pass     0.55 s
+fill_burst             pass     0.03 s  fill_beats_per_cycle 1.000
+random, seed 1         pass     0.52 s
+random, seed 2         pass     0.52 s
 races                  pass     0.19 s
-reset_core             pass     0.18 s
-reset_fabric           pass     0.22 s
-mbist_one              pass     0.30 s
-mbist_all              pass     0.18 s
-registers              pass     0.16 s
-tap                    pass     0.45 s
-miss_stream            pass     0.17 s  miss_stream_beats_per_cycle 0.566
+reset_core             pass     0.17 s
+reset_fabric           pass     0.19 s
+mbist_one              pass     0.23 s
+mbist_all              pass     0.17 s
+registers              pass     0.13 s
+tap                    pass     0.44 s
+miss_stream            pass     0.11 s  miss_stream_beats_per_cycle 0.582
 =====================  =======  ======  ======================================
 
-All twelve runs together took 3.4 s. Beyond the twelve, random seeds 3 to 42,
-``reset_core`` seeds 2 to 16 and ``races``, ``reset_fabric`` and
-``registers`` seeds 2 to 6 also pass on this RTL.
+All twelve runs together took 3.2 s, and the build 5 minutes. Beyond the
+twelve, random seeds 3 to 42, ``reset_core`` seeds 2 to 16 and ``races``,
+``reset_fabric`` and ``registers`` seeds 2 to 6 also pass on this RTL.
 
 The checks were seen to fail on earlier states of the RTL, which is how they
 are known to work: ``core_st_drained`` high at the edge after a store

@@ -13,7 +13,7 @@ const
 
   QueueDepth: 2;
   WaitLimit: 4;
-  HeadBound: 24;
+  HeadBound: 19;
   StallBound: 10;
 
 type
@@ -28,10 +28,10 @@ type
   QueueIndex: 0..QueueDepth - 1;
 
   LineState: enum {I, S, E, M, P};
-  Grant: enum {GrantS, GrantE, GrantM};
+  -- The bank treats E and M grants alike, so the L2 here grants S or M
+  Grant: enum {GrantS, GrantM};
   RequestKind: enum {GetS, GetM};
   ProbeKind: enum {PrbInv, PrbShared};
-  WritebackKind: enum {WbData, PrbAck, PrbData, FillAck};
   StoreMask: enum {LowByte, BothBytes};
   OpKind: enum {Load, StoreLookup, ProbeLookup};
   EntryState: enum {Waiting, LookingUp, Ready};
@@ -1147,7 +1147,6 @@ ruleset s: SetIndex; grant: Grant do
     request[s].full & !l2.filled[s] & !fillBuffer.full
     & !l2.owned[request[s].line]
     & !(l2.probing & l2.probeLine = request[s].line)
-    & grant != GrantE
     & (request[s].kind = GetM -> grant = GrantM)
   ==>
     fillBuffer.full := true;

@@ -52,6 +52,7 @@ module l1d_bank_writeback (
   reg [2:0]   capture_word;
   reg [36:0]  fa_addr;
   reg [255:0] beat1;
+  integer     i;
 
   wire        idle_or_pend;
   wire        out_free;
@@ -137,9 +138,12 @@ module l1d_bank_writeback (
     end
   end
 
+  // Write words under constant indices. A variable part-select on the left becomes a shift
+  // by a negative amount in the synthesized netlist, which the simulator puts at word 0.
   always @(posedge clk) begin
-    if (capture && capture_word[2])
-      beat1[64*capture_word[1:0] +: 64] <= read_word;
+    for (i = 0; i < 4; i = i + 1)
+      if (capture && (capture_word == 4 + i))
+        beat1[64*i +: 64] <= read_word;
   end
 
   // Hold one FillAck until the channel takes it
@@ -181,8 +185,9 @@ module l1d_bank_writeback (
       end else if (wb_valid && wb_ready && wb_last) begin
         wb_valid <= 1'b0;
       end
-      if (capture && !capture_word[2])
-        wb_data[64*capture_word[1:0] +: 64] <= read_word;
+      for (i = 0; i < 4; i = i + 1)
+        if (capture && (capture_word == i))
+          wb_data[64*i +: 64] <= read_word;
     end
   end
 
