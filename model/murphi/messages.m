@@ -86,7 +86,7 @@ var
   latest: Word;
   resetsAllowed: boolean;
 
--- Channel helpers
+-- Channels
 
 procedure SendRequest(c: Cache; kind: RequestKind);
 begin
@@ -320,7 +320,7 @@ ruleset c: Cache do
       error "fill to a line that is not pending";
     end;
     if cache[c].line.kind = GetM & cache[c].fill.grant = GrantS then
-      error "shared grant to GetM";
+      error "S grant to GetM";
     end;
     cache[c].merge := cache[c].fill;
     undefine cache[c].fill;
@@ -342,7 +342,7 @@ ruleset c: Cache do
     end;
     if cache[c].merge.grant = GrantS then
       if stored then
-        -- Shared data under a stored byte is unreadable until the GetM fill
+        -- Fill data beside a stored byte stays unreadable until the GetM fill
         for b: Byte do
           if !cache[c].line.valid[b] then
             undefine cache[c].line.data[b];
@@ -376,7 +376,7 @@ ruleset c: Cache do
     SendAck(c, FillAck);
   end;
 
-  -- Link reset: the cache and every message to or from it are lost
+  -- Lose the cache and every message to or from it on a link reset
   rule "link reset"
     resetsAllowed
   ==>
@@ -423,7 +423,7 @@ ruleset c: Cache do
 
   -- A requester that the directory lists as owner has evicted its copy,
   -- silently from E or with a WbData still in flight from M, so probe it
-  -- too: the PrbAck follows that WbData.
+  -- too. Its PrbAck follows that WbData.
   rule "l2 accept request"
     l2.phase = Idle & cache[c].request.full
   ==>

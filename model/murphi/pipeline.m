@@ -13,8 +13,10 @@ const
 
   QueueDepth: 2;
   WaitLimit: 4;
-  HeadBound: 19;
   StallBound: 10;
+
+  -- The head store must write by the cycle after its age reaches this
+  HeadBound: 19;
 
 type
   Value: scalarset(2);
@@ -107,7 +109,7 @@ type
 
   ProbeInput: record
     full: boolean;
-    issued: boolean;
+    sent: boolean;
     line: Address;
     kind: ProbeKind;
   end;
@@ -153,7 +155,7 @@ var
   probesLeft: 0..ProbeBudget;
   stallAge: 0..StallBound;
 
--- Address and mask helpers
+-- Addresses and masks
 
 function SetOf(a: Address): SetIndex;
 begin
@@ -185,7 +187,7 @@ begin
   error "line not present";
 end;
 
--- Store queue helpers
+-- Store queue lookups
 
 function StoreHeld(a: Address): boolean;
 begin
@@ -237,7 +239,7 @@ begin
   return v;
 end;
 
--- Channel helpers
+-- Channels
 
 procedure SendRequest(s: SetIndex; a: Address; kind: RequestKind);
 begin
@@ -278,7 +280,7 @@ begin
   undefine l2.filledLine[s];
 end;
 
--- Line helpers
+-- Lines
 
 procedure ClearWay(s: SetIndex; w: Way);
 begin
@@ -417,18 +419,18 @@ begin
   end;
 end;
 
--- B3 helpers
+-- Decisions in B3
 
-procedure MarkStale(s: SetIndex; var issue: Op);
+procedure MarkStale(s: SetIndex; var reading: Op);
 begin
   if stage2.full then
     if stage2.set = s then
       stage2.stale := true;
     end;
   end;
-  if issue.full then
-    if issue.set = s then
-      issue.stale := true;
+  if reading.full then
+    if reading.set = s then
+      reading.stale := true;
     end;
   end;
 end;
@@ -454,7 +456,7 @@ begin
   return true;
 end;
 
-procedure Allocate(op: Op; kind: RequestKind; var issue: Op);
+procedure Allocate(op: Op; kind: RequestKind; var reading: Op);
 var
   s: SetIndex;
 begin
@@ -480,10 +482,10 @@ begin
   miss[s].kind := kind;
   miss[s].upgrade := false;
   SendRequest(s, op.line, kind);
-  MarkStale(s, issue);
+  MarkStale(s, reading);
 end;
 
-procedure HoldStores(var issue: Op);
+procedure HoldStores(var reading: Op);
 begin
   -- Hold every younger lookup too, so lookups stay in order
   for i: QueueIndex do
@@ -499,10 +501,10 @@ begin
       stage2.full := false;
     end;
   end;
-  if issue.full then
-    if issue.kind = StoreLookup then
-      undefine issue;
-      issue.full := false;
+  if reading.full then
+    if reading.kind = StoreLookup then
+      undefine reading;
+      reading.full := false;
     end;
   end;
 end;
@@ -515,7 +517,7 @@ begin
   end;
 end;
 
-procedure RetireLoad(op: Op; var issue: Op);
+procedure RetireLoad(op: Op; var reading: Op);
 var
   s: SetIndex;
 begin
@@ -531,12 +533,12 @@ begin
     return;
   end;
   if CanAllocate(op) then
-    Allocate(op, GetS, issue);
+    Allocate(op, GetS, reading);
     MissResponse(s);
   end;
 end;
 
-procedure RetireStore(op: Op; var issue: Op; var excuse: boolean);
+procedure RetireStore(op: Op; var reading: Op; var excuse: boolean);
 var
   s: SetIndex;
   e: QueueIndex;
@@ -558,7 +560,7 @@ begin
   if !held then
     if !op.found then
       if CanAllocate(op) then
-        Allocate(op, GetM, issue);
+        Allocate(op, GetM, reading);
         final := P;
         way := op.victim;
       else
@@ -577,14 +579,14 @@ begin
           miss[s].kind := GetM;
           miss[s].upgrade := false;
           SendRequest(s, op.line, GetM);
-          MarkStale(s, issue);
+          MarkStale(s, reading);
           final := P;
         else
           held := true;
         end;
       case E:
         tag[s][way].state := M;
-        MarkStale(s, issue);
+        MarkStale(s, reading);
         CopyWord(old, op.data);
         final := M;
       case M:
@@ -593,7 +595,7 @@ begin
       case P:
         if op.recordKind = GetS & !op.recordUpgrade then
           miss[s].upgrade := true;
-          MarkStale(s, issue);
+          MarkStale(s, reading);
         end;
         CopyWord(old, op.data);
         oldValid := op.valid;
@@ -606,7 +608,7 @@ begin
     if e = 0 & !op.stale then
       excuse := true;
     end;
-    HoldStores(issue);
+    HoldStores(reading);
     return;
   end;
 
@@ -639,14 +641,14 @@ begin
   end;
 end;
 
-procedure RetireProbe(op: Op; var issue: Op);
+procedure RetireProbe(op: Op; var reading: Op);
 var
   s: SetIndex;
   state: LineState;
 begin
   s := op.set;
   if op.stale then
-    probeInput.issued := false;
+    probeInput.sent := false;
     return;
   end;
   state := op.found ? op.state : I;
@@ -660,10 +662,10 @@ begin
   if state = S | state = E | state = M then
     if probeInput.kind = PrbInv then
       ClearWay(s, op.way);
-      MarkStale(s, issue);
+      MarkStale(s, reading);
     elsif state != S then
       tag[s][op.way].state := S;
-      MarkStale(s, issue);
+      MarkStale(s, reading);
     end;
   end;
   undefine probeInput;
@@ -701,7 +703,7 @@ begin
   end;
 end;
 
-procedure StoreWrite(var issue: Op);
+procedure StoreWrite(var reading: Op);
 var
   s: SetIndex;
   w: Way;
@@ -725,11 +727,11 @@ begin
 
   -- A miss that read this line as its victim before the write replays
   MarkVictimStale(queue[0].line, stage2);
-  MarkVictimStale(queue[0].line, issue);
+  MarkVictimStale(queue[0].line, reading);
 
   -- A younger store that read this word before the write takes the new word
   ForwardWrite(queue[0], stage2);
-  ForwardWrite(queue[0], issue);
+  ForwardWrite(queue[0], reading);
 
   -- Pop the head and renumber lookups in flight
   for i: QueueIndex do
@@ -744,9 +746,9 @@ begin
       stage2.entry := stage2.entry - 1;
     end;
   end;
-  if issue.full then
-    if issue.kind = StoreLookup then
-      issue.entry := issue.entry - 1;
+  if reading.full then
+    if reading.kind = StoreLookup then
+      reading.entry := reading.entry - 1;
     end;
   end;
 end;
@@ -773,7 +775,7 @@ begin
   fillBuffer.full := false;
 end;
 
-procedure MergeWrite(var issue: Op);
+procedure MergeWrite(var reading: Op);
 var
   s: SetIndex;
   w: Way;
@@ -789,7 +791,7 @@ begin
     end;
   end;
   if merge.grant = GrantS & stored then
-    -- Shared data under a stored byte stays unreadable until the GetM fill
+    -- Fill data beside a stored byte stays unreadable until the GetM fill
     for b: Byte do
       if !merge.valid[b] then
         undefine data[s][w][b];
@@ -815,7 +817,7 @@ begin
   end;
   L2FillAck(s);
   wakePending[s] := true;
-  MarkStale(s, issue);
+  MarkStale(s, reading);
   undefine merge;
   merge.busy := false;
 end;
@@ -824,7 +826,7 @@ end;
 
 function ProbeWaiting(): boolean;
 begin
-  return probeInput.full & !probeInput.issued;
+  return probeInput.full & !probeInput.sent;
 end;
 
 -- Hold a probe while its line is in the writeback buffer, and while a store
@@ -885,9 +887,9 @@ procedure Clock(loadOn: boolean; loadLine: Address; loadByte: Byte);
 var
   use: DataUse;
   tagUser: enum {TagIdle, TagLoad, TagStore, TagProbe};
-  issue: Op;
-  lookupIssued: boolean;
-  writeIssued: boolean;
+  reading: Op;
+  lookupSent: boolean;
+  writeDone: boolean;
   excuse: boolean;
   stalled: boolean;
   probeWasFull: boolean;
@@ -895,7 +897,7 @@ var
   writeCould: boolean;
   e: QueueIndex;
 begin
-  -- Deliver one wake; the west hub grants this bank the cycle after the merge
+  -- Deliver one wake, at the earliest in the cycle after the merge
   if wakePending[0] then
     wakePending[0] := false;
   elsif wakePending[1] then
@@ -939,75 +941,75 @@ begin
   end;
 
   -- Read at the edge
-  undefine issue;
-  issue.full := false;
-  lookupIssued := false;
-  writeIssued := (use = DataStoreWrite);
+  undefine reading;
+  reading.full := false;
+  lookupSent := false;
+  writeDone := (use = DataStoreWrite);
   switch tagUser
   case TagLoad:
     -- A load that replays, or hits with the right value, leaves no trace in
     -- B2 and B3, so only misses and wrong hits are kept.
     if !StoreHeld(loadLine) then
-      issue.full := true;
-      issue.kind := Load;
-      issue.line := loadLine;
-      issue.stale := false;
-      ReadSet(issue, use != DataLookup);
-      issue.readable := issue.found
-                        & (issue.state = S | issue.state = E | issue.state = M
-                           | (issue.state = P & valid[SetOf(loadLine)][issue.way][loadByte]));
-      if issue.readable then
-        if issue.dataBusy
-           | data[SetOf(loadLine)][issue.way][loadByte] = CoreValue(loadLine, loadByte) then
-          undefine issue;
-          issue.full := false;
+      reading.full := true;
+      reading.kind := Load;
+      reading.line := loadLine;
+      reading.stale := false;
+      ReadSet(reading, use != DataLookup);
+      reading.readable := reading.found
+                        & (reading.state = S | reading.state = E | reading.state = M
+                           | (reading.state = P & valid[SetOf(loadLine)][reading.way][loadByte]));
+      if reading.readable then
+        if reading.dataBusy
+           | data[SetOf(loadLine)][reading.way][loadByte] = CoreValue(loadLine, loadByte) then
+          undefine reading;
+          reading.full := false;
         end;
       end;
-      if issue.full then
-        TrimLoad(issue);
+      if reading.full then
+        TrimLoad(reading);
       end;
     end;
   case TagStore:
     e := LookupHead();
-    issue.full := true;
-    issue.kind := StoreLookup;
-    issue.line := queue[e].line;
-    issue.entry := e;
-    issue.stale := false;
-    ReadSet(issue, false);
-    TrimStore(issue);
+    reading.full := true;
+    reading.kind := StoreLookup;
+    reading.line := queue[e].line;
+    reading.entry := e;
+    reading.stale := false;
+    ReadSet(reading, false);
+    TrimStore(reading);
     queue[e].state := LookingUp;
-    lookupIssued := true;
+    lookupSent := true;
   case TagProbe:
-    issue.full := true;
-    issue.kind := ProbeLookup;
-    issue.line := probeInput.line;
-    issue.stale := false;
-    ReadSet(issue, false);
-    TrimProbe(issue);
-    probeInput.issued := true;
+    reading.full := true;
+    reading.kind := ProbeLookup;
+    reading.line := probeInput.line;
+    reading.stale := false;
+    ReadSet(reading, false);
+    TrimProbe(reading);
+    probeInput.sent := true;
   endswitch;
 
   -- Decide in B3
   if stage3.full then
     switch stage3.kind
     case Load:
-      RetireLoad(stage3, issue);
+      RetireLoad(stage3, reading);
     case StoreLookup:
-      RetireStore(stage3, issue, excuse);
+      RetireStore(stage3, reading, excuse);
     case ProbeLookup:
-      RetireProbe(stage3, issue);
+      RetireProbe(stage3, reading);
     endswitch;
   end;
 
   -- Data macros
   switch use
   case DataStoreWrite:
-    StoreWrite(issue);
+    StoreWrite(reading);
   case DataMergeRead:
     MergeRead();
   case DataMergeWrite:
-    MergeWrite(issue);
+    MergeWrite(reading);
   else
   endswitch;
 
@@ -1023,23 +1025,23 @@ begin
 
   -- Advance the pipeline
   stage3 := stage2;
-  stage2 := issue;
+  stage2 := reading;
 
   -- Count the cycles a head could have gone but a load took the slot
-  if lookupIssued | !LookupHeadExists() then
+  if lookupSent | !LookupHeadExists() then
     lookupWait := 0;
   elsif lookupCould & tagUser = TagLoad & use = DataLookup & lookupWait < WaitLimit then
     lookupWait := lookupWait + 1;
   end;
-  if writeIssued | !WriteHeadReady() then
+  if writeDone | !WriteHeadReady() then
     writeWait := 0;
   elsif writeCould & tagUser = TagLoad & use = DataLookup & writeWait < WaitLimit then
     writeWait := writeWait + 1;
   end;
 
-  -- Age the head store; fills, probes, victims and held lookups excuse it
+  -- Age the head store unless a fill, probe, victim or held lookup excused it
   excuse := excuse | merge.busy | fillBuffer.full | probeInput.full | victimBuffer.full;
-  if writeIssued then
+  if writeDone then
     undefine headAge;
     undefine headExcused;
   elsif queued > 0 then
@@ -1171,7 +1173,7 @@ ruleset a: StoredAddress; kind: ProbeKind do
   ==>
     probesLeft := probesLeft - 1;
     probeInput.full := true;
-    probeInput.issued := false;
+    probeInput.sent := false;
     probeInput.line := a;
     probeInput.kind := kind;
     l2.probing := true;
