@@ -51,7 +51,8 @@ planned does not exist yet.
        three stores to one word around a merge end with an older value.
      - Staging is the bank's one in-order store queue, and a merge stops its
        head.
-     - Pipeline model. ``dr04_three_stores_around_merge``.
+     - ``dr04_three_stores_around_merge``. The pipeline model checks store
+       order with two stores only, because three ran past its time limit.
    * - DR-05
      - medium
      - A merging bank that replays every load cannot take the lookup of the
@@ -100,8 +101,9 @@ planned does not exist yet.
      - A registered full flag from a bank reaches the west hub two or three
        cycles late, and stores sent meanwhile overflow the staging.
      - The west hub holds one store credit per queue entry of each bank.
-     - ``dr09_staging_credits`` at ``STAGING_DEPTH`` 4, with back-to-back
-       fills to one bank and a store to it every cycle.
+     - ``dr09_staging_credits`` at the built ``STAGING_DEPTH`` (12), with
+       back-to-back fills to one bank and a store to it every cycle. The bench
+       cannot override the parameter, so depth 4 is not run.
    * - DR-10
      - high
      - Each bank's own return bus, collected in the west hub, puts about 1,280
@@ -135,10 +137,12 @@ planned does not exist yet.
        macros. With scan flip-flops, about 1,000 SRAM hold buffers and a
        staging depth of 12, utilization reaches 56%.
      - The outline is sized from the trial synthesis count at the chosen
-       depth, hold buffers included. It is planned at 120.96 x 100.44 um
-       (54.0% at 25,000 instances).
+       depth. At depth 12 with clock gates the bank is 121.176 x 106.92 um
+       and places at 54.0%. Hold buffers come with the clock tree and are
+       not in yet.
      - Utilization check of ``scripts/check_floorplan.py`` on the placed
-       bank, and the trial synthesis count in ``runs/``. Both planned.
+       bank, in CI, and the synthesis counts per depth in
+       ``runs/l1d_bank_synthesis.rst``.
    * - R2-1
      - high
      - A probe to an M victim that has been allocated but not yet read out
