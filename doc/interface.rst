@@ -388,8 +388,9 @@ no line allocated and no miss outstanding since its last sweep, the link is
 up, and no run is in progress. A start with bit 1 clear and a macro number of 80 or more enables no macro: it
 steps through the addresses and ends with no fault. A refused start leaves the last run's result
 (done, fail, macro, address) as it was and does not disturb a run in progress.
-The next accepted start clears refused. The TAP's request crosses into the core domain,
-so a run begins within 10 ``clk`` cycles of Update-DR.
+The next accepted start clears refused. The TAP's request crosses into the core domain, so the core ports close
+within 10 ``clk`` cycles of Update-DR, and MBIST takes the macros 8 cycles
+after that.
 
 When a start is accepted the core ports close first. MBIST takes the macros
 only once no store is buffered and every bank is still empty some cycles

@@ -13,6 +13,7 @@ module l1d_mbist_ctrl (
   input             status_ack,
 
   input             link_up,
+  input             drained,
   input      [7:0] banks_empty,
 
   output reg        mbist_mode,
@@ -36,10 +37,13 @@ module l1d_mbist_ctrl (
   // answers three edges later, two stages back.
   localparam FAIL_LATENCY = 9;
 
-  // Cycles from the start to mbist_mode, and from mbist_mode to the first
-  // operation, so that the hubs and banks settle before the first write
-  localparam MODE_DELAY = 4'd2;
-  localparam FIRST_OP_DELAY = 4'd6;
+  // Edges after a start is taken. The start is checked again at MODE_DELAY,
+  // when the last store let in before the core ports closed has passed B3
+  // in its bank and shows in banks_empty. The banks then get four edges
+  // with mbist_mode before the first operation.
+  // 8 edges: hub holds stores 1, st at bank 2, staged 3, B2 4, B3 5, mbist_empty 6, banks_empty_q 7
+  localparam MODE_DELAY = 4'd8;
+  localparam FIRST_OP_DELAY = 4'd12;
 
   // Cycles after the last operation before mbist_mode falls, then before
   // the banks are released
@@ -67,6 +71,9 @@ module l1d_mbist_ctrl (
   wire [6:0]  command_macro;
   wire        status_ack_sync;
   wire        allowed;
+  wire        mode_edge;
+  wire        macros_free;
+  wire        run_begins;
   wire [79:0] command_selection;
   wire        two_ops;
   wire        going_down;
@@ -77,6 +84,7 @@ module l1d_mbist_ctrl (
   reg  [2:0]  state;
   reg  [3:0]  delay_count;
   reg         link_up_q;
+  reg         drained_q;
   reg  [7:0]  banks_empty_q;
   reg  [79:0] selection;
   reg  [7:0]  last_address;
@@ -116,14 +124,21 @@ module l1d_mbist_ctrl (
   always @(posedge clk) begin
     if (!rst_n) begin
       link_up_q <= 1'b0;
+      drained_q <= 1'b0;
       banks_empty_q <= 8'd0;
     end else begin
       link_up_q <= link_up;
+      drained_q <= drained;
       banks_empty_q <= banks_empty;
     end
   end
 
   assign allowed = link_up_q && (&banks_empty_q) && (state == IDLE);
+
+  // Check again before taking the macros
+  assign mode_edge = (state == LEAD) && (delay_count == MODE_DELAY);
+  assign macros_free = drained_q && (&banks_empty_q);
+  assign run_begins = mode_edge && macros_free;
 
   // A macro number above 79 selects nothing
   assign command_selection = command_all ? {80{1'b1}} : ({79'd0, 1'b1} << command_macro);
@@ -168,10 +183,9 @@ module l1d_mbist_ctrl (
             element <= 3'd0;
             phase <= 1'b0;
             address <= 8'd0;
-            delay_count <= 4'd0;
+            delay_count <= 4'd1;
             mbist_active <= 1'b1;
             running <= 1'b1;
-            done <= 1'b0;
             refused <= 1'b0;
             state <= LEAD;
           end else if (take) begin
@@ -180,9 +194,19 @@ module l1d_mbist_ctrl (
         end
         LEAD: begin
           delay_count <= delay_count + 4'd1;
-          if (delay_count == MODE_DELAY) begin
+          if (run_begins) begin
             mbist_mode <= 1'b1;
+            done <= 1'b0;
           end
+
+          // A refused start keeps the last result
+          if (mode_edge && !macros_free) begin
+            mbist_active <= 1'b0;
+            running <= 1'b0;
+            refused <= 1'b1;
+            state <= IDLE;
+          end
+
           if (delay_count == FIRST_OP_DELAY) begin
             state <= MARCH;
           end
@@ -303,7 +327,7 @@ module l1d_mbist_ctrl (
       fail <= 1'b0;
       fail_macro <= 7'd0;
       fail_address <= 8'd0;
-    end else if (take && allowed) begin
+    end else if (run_begins) begin
       fail <= 1'b0;
       fail_macro <= 7'd0;
       fail_address <= 8'd0;

@@ -108,6 +108,7 @@ module l1d_south (
     .status_hold   (status_hold),
     .status_ack    (status_ack),
     .link_up       (link_up),
+    .drained       (drained),
     .banks_empty   (banks_empty),
     .mbist_mode    (mbist_mode),
     .mbist_valid   (mbist_valid),

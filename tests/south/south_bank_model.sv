@@ -120,6 +120,14 @@ module south_bank_model (
 
   assign mbist_fail = fail_stage1;
 
+  // Flag the macros taken from a bank that is not empty
+  always @(posedge clk) begin
+    if (mode_at_bank && !mode_last && banks_empty != 8'hFF) begin
+      $display("ERROR: mbist_mode reached the banks with empty flags %b", banks_empty);
+      errors = errors + 1;
+    end
+  end
+
   // Sweep after MBIST hands the macros back
   always @(posedge clk) begin
     mode_last <= mode_at_bank;

@@ -21,6 +21,9 @@ module tb_south;
 
   localparam [79:0] SMALL_MACROS = {8{10'b10_1111_0000}};
 
+  // Edges from mbist_active to mbist_mode, when the start is checked again
+  localparam integer MODE_EDGES = 8;
+
   // Clocks and resets
   reg clk = 1'b0;
   reg hclk = 1'b0;
@@ -340,10 +343,20 @@ module tb_south;
 
   // MBIST through the TAP
   time mode_rise_time;
+  time active_rise_time;
+  time active_fall_time;
   time start_time;
 
   always @(posedge mbist_mode) begin
     mode_rise_time = $time;
+  end
+
+  always @(posedge mbist_active) begin
+    active_rise_time = $time;
+  end
+
+  always @(negedge mbist_active) begin
+    active_fall_time = $time;
   end
 
   task automatic mbist_start(input bit all, input [6:0] macro);
@@ -450,8 +463,10 @@ module tb_south;
     plan_run(all, macro);
     mbist_start(all, 7'(macro));
     mbist_wait(status);
-    check(mode_rise_time > start_time && mode_rise_time - start_time <= 10 * 2 * CLK_HALF,
-          $sformatf("%s: run began %0d ps after Update-DR", what, mode_rise_time - start_time));
+    check(active_rise_time > start_time && active_rise_time - start_time <= 10 * 2 * CLK_HALF,
+          $sformatf("%s: run began %0d ps after Update-DR", what, active_rise_time - start_time));
+    check(mode_rise_time - active_rise_time == MODE_EDGES * 2 * CLK_HALF,
+          $sformatf("%s: mbist_mode rose %0d ps after mbist_active", what, mode_rise_time - active_rise_time));
     check(op_index == expected_ops, $sformatf("%s: %0d of %0d operations", what, op_index, expected_ops));
     check(status[0] == 1'b0 && status[1] == 1'b1 && status[2] == 1'b0, $sformatf("%s: status 0x%05x", what, status));
     check(status[3] == expect_fail, $sformatf("%s: fail bit %0d", what, status[3]));
@@ -465,6 +480,50 @@ module tb_south;
           $sformatf("%s: MBIST_RESULT 0x%08x", what, result));
     stream_checking = 1'b0;
     $display("  %s: status 0x%05x, %0d operations", what, status, op_index);
+  endtask
+
+  // Start a run on every macro, then clear a bank's empty flag or drop drained just after
+  // the given edge past mbist_active, as a register there would. Zero leaves that input alone.
+  task automatic late_refusal(input integer empty_edge, input integer bank, input integer drained_edge,
+                              input string what);
+    bit [18:0] last_status;
+    bit [18:0] status;
+    bit [31:0] result;
+    bit        error;
+    integer    waits;
+    time       mode_time;
+    mbist_status(last_status);
+    mode_time = mode_rise_time;
+    fork
+      mbist_start(1'b1, 7'd0);
+      begin
+        @(posedge mbist_active);
+        for (int edge_count = 1; edge_count <= MODE_EDGES; edge_count++) begin
+          @(posedge clk);
+          #1;
+          if (edge_count == empty_edge) banks.banks_empty[bank] = 1'b0;
+          if (edge_count == drained_edge) drained = 1'b0;
+        end
+      end
+    join
+    wait (!mbist_active);
+    #1;
+    check(active_fall_time - active_rise_time == MODE_EDGES * 2 * CLK_HALF,
+          $sformatf("%s: mbist_active high for %0d ps", what, active_fall_time - active_rise_time));
+
+    // Restore the bank and the store queue once the ports open again
+    repeat (4) @(posedge clk);
+    banks.banks_empty = 8'hFF;
+    drained = 1'b1;
+
+    mbist_wait(status);
+    check(mode_rise_time == mode_time, {what, ": mbist_mode rose"});
+    check(status == {last_status[18:3], 1'b1, last_status[1], 1'b0},
+          $sformatf("%s: status 0x%05x after 0x%05x", what, status, last_status));
+    ahb_access(ADDRESS_MBIST_RESULT, 1'b0, 3'd2, 32'd0, result, error, waits);
+    check(!error && result == {12'd0, last_status[18:11], 1'b0, last_status[10:4], 1'b0, 1'b1, last_status[3], last_status[1]},
+          $sformatf("%s: MBIST_RESULT 0x%08x", what, result));
+    $display("  %s: status 0x%05x", what, status);
   endtask
 
   // Reset everything and wait for the link
@@ -784,6 +843,15 @@ module tb_south;
     ahb_read_expect(ADDRESS_STATUS, 32'h0000_00F1, "STATUS after a refusal");
     banks.banks_empty = 8'hFF;
     run_and_check(1'b0, 71, 1'b0, 0, 0, "data macro 71 clears refused");
+
+    $display("MBIST: a bank fills or a store stays buffered while the ports close");
+    banks.add_fault(72, 255, 1'b1);
+    run_and_check(1'b0, 72, 1'b1, 72, 255, "data macro 72 before the late refusals");
+    banks.clear_faults();
+    late_refusal(MODE_EDGES - 2, 5, 0, "bank 5 allocates at the last edge of the store path");
+    late_refusal(0, 0, 2, "drained falls as the ports close");
+    late_refusal(3, 0, 3, "bank 0 allocates and drained falls");
+    run_and_check(1'b0, 71, 1'b0, 0, 0, "data macro 71 after the late refusals");
 
     mbist_start(1'b0, 7'd3);
     wait (mbist_active);
