@@ -30,6 +30,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count [dict get $options -threads]
 
+# Group every cell under its module, so that the hub and south strip regions of the floorplan can take their gates
+# as well as their registers. Logic is still optimized across the module borders.
+set_keep_hierarchy -all -across
+
+# Keep the borders of the synchronizer wrappers, so that no logic of either clock is merged into them and the test
+# mode multiplexer of the reset synchronizer stays a cell of its own
+set_keep_hierarchy {l1d_reset_sync l1d_sync* l1d_handshake_receive*}
+
 # Read the RTL of the top's own logic, the bank coming from its Liberty cell
 set rtl_options [list -top l1d_top]
 foreach dir [dict get $options -include] {
@@ -39,6 +47,20 @@ foreach define [dict get $options -defines] {
   lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options {*}[dict get $options -files]
+
+# Keep the load-return, wake and writeback chains as written, one OR stage at each bank column. The spine and the
+# margins are sized for one bus of each kind, and a flattened chain sends every bank's bus to its hub on its own
+# wires. The constant ends of the chains are left out.
+set chain_nets {}
+foreach net [get_nets {return0_chain* return1_chain* wake_chain* wb_north_chain* wb_south_chain*}] {
+  set name [get_full_name $net]
+  if {![regexp {^(return|wake)\w*\[4\]} $name] && ![regexp {^wb_\w*\[0\]} $name]} {
+    lappend chain_nets $net
+  }
+}
+set_dont_touch $chain_nets
+puts "chain nets kept: [llength $chain_nets]"
+
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # Build
@@ -49,4 +71,4 @@ report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
-write_netlist $out/l1d_top.v
+write_netlist -flat -paths $out/l1d_top.v
