@@ -8,11 +8,11 @@ banks 4 to 7 the south row at MX, west to east, so column ``k`` holds banks
 between them and their L2 edge to the outer margin. The west hub sits at the
 west end by the spine with the core ports, the east hub at the east end with
 the L2 ports, and the south strip (AHB-Lite slave, MBIST controller, TAP and
-reset synchronizers) lies below the south row.
+reset synchronizers) lies along the bottom of the south margin.
 
 Every size below is derived from the bank outline, which the flow reads from
 the abstract's LEF, so the outline follows the bank when the bank changes. The
-figures are those of the placed bank's abstract, 121.176 x 111.78 um.
+figures are those of the placed bank's abstract, 121.176 x 106.92 um.
 
 Outline
 -------
@@ -26,16 +26,15 @@ dimension            sum                                          um
 ===================  ===========================================  ===============
 core width           2 x 50 (hubs) + 3 x 131.328 (column pitch)   615.168
                      + 121.176
-core height          55 (south) + 2 x 111.78 + 12 (spine) + 35    325.62
-die                  core + 2 x 1.08                              617.328 x 327.78
-aspect               617.328 / 327.78                             1.88
+core height          45.4 (south) + 2 x 106.92 + 12 (spine)       311.31
+                     + 40 (north)
+die                  core + 2 x 1.08                              617.328 x 313.47
+aspect               617.328 / 313.47                             1.97
 ===================  ===========================================  ===============
 
 The core width and height are rounded up to whole sites (0.054 um) and rows
-(0.27 um). The bank grew from the planned 100 um to 111.78 um in height when
-its staging depth was chosen, which brings the aspect from 2.0 down to 1.88.
-The margins are not shrunk to make up for it, because they are set by their
-wires (below).
+(0.27 um). The margins are set by their wires and the south strip by its cells
+(below), and the aspect follows from them.
 
 Bank placement
 --------------
@@ -52,11 +51,11 @@ quantity           um         source
 =================  =========  =============================================
 column pitch       131.328    19 x 6.912
 column channel     10.152     131.328 - 121.176
-south row, y       56.16      core edge + 55, on the row grid
-north row, y       179.82     south row + 111.78 + 12, rounded down to a row
-spine              11.88      179.82 - 56.16 - 111.78
-north margin       35.10      core top - (179.82 + 111.78)
-south margin       55.08      south row - core edge
+south row, y       46.71      core edge + 45.4, rounded up to a row
+north row, y       165.51     south row + 106.92 + 12, rounded down to a row
+spine              11.88      165.51 - 46.71 - 106.92
+north margin       39.96      core top - (165.51 + 106.92)
+south margin       45.63      south row - core edge
 west hub           50.33      first column - core edge
 east hub           49.68      core edge - last column's east side
 =================  =========  =============================================
@@ -84,6 +83,12 @@ total                                   260
 This is 60% of the tracks, which leaves room for the clock trunk and for the
 pins of the banks' load edges, which enter the spine on M3 and M5.
 
+The counts hold only while each chain stays one bus. A flat synthesis merges
+the OR stages into the hubs' own logic and sends every bank's return and
+writeback buses to its hub on their own wires, 1,072 return wires along the
+spine and 1,184 writeback wires in each margin. Synthesis therefore keeps the
+chain nets as written (see ``tools/``).
+
 The column channels carry no bus along them. They hold taps, repeaters for
 the few wires that pass between the margins and the spine, and the banks'
 halo, so their width is set by the 12 um limit and the pitch grid alone.
@@ -97,18 +102,26 @@ Each outer margin carries the buses of its row along the banks' L2 edges:
 bus (north row, four banks)             wires
 ======================================  =====
 fill broadcast, valids and readies      272
-writeback chain, valids, readies, last  308
+writeback chain, valids and readies     304
 miss requests                           160
 probe broadcast, valids and readies     46
 store broadcast, valids and credits     120
-MBIST bus and fail bits                 100
+MBIST bus and per-bank signals          100
 scan chains, test mode and scan enable  34
-total                                   1040
+total                                   1036
 ======================================  =====
 
-The north margin's 35.1 um give 731 M4 and 548 M6 tracks, 1279 in all, so the
-buses use 81% of them. The south margin is 55 um deep because the south strip
-shares it with the same buses (1147 and 860 tracks).
+The buses are held to at most 72% of the M4 and M6 tracks, because the M6
+straps take 12% of M6 and the grid's via stacks and the trunk registers'
+own wiring need the rest. M4 and M6 give 36.46 tracks per um, so a margin
+needs 1036 / (0.72 x 36.46) = 39.5 um, which is rounded to 40 um. The north
+margin's 39.96 um give 832 M4 and 624 M6 tracks, and the buses use 71% of
+them.
+
+The south margin carries the same buses above the south strip, so it is
+40 um plus the strip's 5.4 um. The strip's own cells, about 580 um2 after
+the scan flops are swapped in, fill its 515 x 5.4 um to 21%, and its depth is
+one M5 and M6 strap pitch.
 
 Pins
 ----
@@ -130,22 +143,32 @@ the south edge, at least two tracks apart.
 Regions
 -------
 
-The registers of the west hub, the east hub and the south strip are fenced
-in inclusive regions, so the gates between them follow, while other cells
-(chain stages, trunk repeaters) may still use the space:
+Each unit of the top is fenced in an inclusive region that holds all of its
+cells, gates as well as registers. Synthesis writes every cell under the path
+of its module (``u_west_hub.*``, ``u_east_hub.*``, ``u_south.*``), so the
+floorplan finds a unit's cells by name and sizes its region from their area.
+The placer keeps other cells out of a region while its own cells fit, and
+repair buffers on a unit's nets join its region.
 
-============  ==============================================
-region        area
-============  ==============================================
-west hub      west 50 um of the core, over the two bank rows
-east hub      east 50 um of the core, over the two bank rows
-south strip   between the hubs, the lower half of the south
-              margin
-============  ==============================================
+============  ==============================  ============  =============================
+region        box                             cells (um2)   rule
+============  ==============================  ============  =============================
+west hub      x 1.08 to 41.08,                663           40 um wide, area / 0.25,
+              y 126.09 to 192.51                            centred on the spine
+east hub      x 576.25 to 616.25,             2,100         40 um wide, area / 0.25,
+              y 54.27 to 264.33                             centred on the spine
+south strip   x 51.08 to 566.25,              579           between the hubs, the bottom
+              y 1.08 to 6.48                                5.4 um of the south margin
+============  ==============================  ============  =============================
 
-The placer keeps other cells out of a region while its own cells fit, so the
-regions leave the corners and the upper half of the south margin free for the
-repeaters and pipeline registers of the margin buses.
+The hub regions fill a quarter of their area at the floorplan, which leaves
+room for the repair buffers and for the hubs' own wiring. Each hub region
+stays 10 um away from its bank column (``L1D_HUB_GAP``). A region that abuts
+the banks overflowed in global routing along the banks' edge, because every
+bus that turns from a margin or the spine into the hub has to pass there. The
+west hub region lies within 40 um of the west edge and inside the span of the
+core pins, so the load port registers stay close to their ports, which have
+411 ps inside the top.
 
 Power grid
 ----------
@@ -153,9 +176,9 @@ Power grid
 Supply enters from bumps on a 50 um grid. Bump ``(i, j)`` is centred at
 ``(25 + 50i, 25 + 50j)`` um on the die and is VDD where ``i + j`` is even, else
 VSS. With 16 um pads inside the die this gives 12 columns by 6 rows, 36 bumps
-of each net. Under every
-column and row of bumps lies a VDD and VSS pair of straps, so that each bump
-lands on a strap of its own net, and a second pair lies halfway between.
+of each net. Under every column and row of bumps lies a VDD and VSS pair of
+straps, so that each bump lands on a strap of its own net, and a second pair
+lies halfway between.
 
 =====  ==========  ========  ===========  ==================================================
 layer  direction   width um  pitch um     purpose
@@ -176,8 +199,8 @@ choose by itself.
 
 The bump grid does not follow the bank pitch. The first bump column inside
 each bank column lies 23.6, 42.3, 10.9 and 29.6 um east of its west side, and
-the first bump row lies 45.2 um above the lower edge of a north bank and
-18.8 um above that of a south bank, with the net of each bump alternating.
+the first bump row lies 9.5 um above the lower edge of a north bank and
+28.3 um above that of a south bank, with the net of each bump alternating.
 Every bank therefore sees its own pattern of feed points, and the bank grid
 must meet its share of the drop under all eight.
 
@@ -189,23 +212,32 @@ into ``build/l1d_top``, against the bank abstract in
 ``build/l1d_bank/abstract``. A stage runs again only when the content of its
 inputs changes. The tools that run each step are listed in ``tools/``.
 
-=====================  ===============================================================
-target                 result
-=====================  ===============================================================
-``l1d_top_synth``      the top's own logic, with the bank as a library cell
-``l1d_top_floorplan``  outline, banks, pin regions, regions, taps and power grid
-``l1d_top_place``      placement with scan flops swapped in and stitched, setup repair
-``l1d_top_timing``     ``reports/timing_func_ss.txt``, func mode at SS
-``l1d_top_def``        ``l1d_top_placed.def``, for the early sign-off
-``l1d_top_image``      ``l1d_top_placed.png``
-=====================  ===============================================================
+=========================  ===============================================================
+target                     result
+=========================  ===============================================================
+``l1d_top_synth``          the top's own logic, with the bank as a library cell
+``l1d_top_floorplan``      outline, banks, pin regions, regions, taps and power grid
+``l1d_top_place``          placement with scan flops swapped in and stitched, setup repair
+``l1d_top_timing``         ``reports/timing_func_ss.txt``, func mode at SS
+``l1d_top_route_check``    ``reports/route_check_func_ss.txt`` and ``congestion.rpt``, a
+                           global route of the placed top and its timing on the routes
+``l1d_top_def``            ``l1d_top_placed.def``, for the early sign-off
+``l1d_top_image``          ``l1d_top_placed.png``
+``l1d_top_check``          the floorplan check below on the placed DEF
+``l1d_top_check_bad``      the same check on ``tests/cases/l1d_top_bad``, which must fail
+=========================  ===============================================================
+
+Timing at placement estimates signal wires with the layer mix that global
+routing gives the top's long nets (``flow/l1d_top/wire_rc.tcl``). The route
+check shows how far that estimate holds once the wires have routes.
 
 Checks
 ------
 
 ``scripts/check_top_floorplan.py`` reads the placed DEF and the bank LEF. It
 checks the aspect (1.8 to 2.2), the eight banks and their rows and
-orientations, every channel and the spine (at most 12 um) and the edges of
-the core, L2, AHB-Lite, TAP and test pins. Run it as::
+orientations, every channel and the spine (at most 12 um), the edges of the
+core, L2, AHB-Lite, TAP and test pins, and that the west hub, east hub and
+south strip regions exist and hold every cell of their groups. Run it as::
 
     python3 scripts/check_top_floorplan.py build/l1d_top/l1d_top_placed.def build/l1d_bank/abstract/l1d_bank.lef

@@ -4,6 +4,7 @@ include tools/l1d_top.mk
 
 L1D_TOP_BUILD := build/l1d_top
 L1D_TOP_THREADS := 4
+PYTHON ?= python3
 L1D_BANK_VIEWS ?= build/l1d_bank/abstract
 L1D_BANK_LEF = $(L1D_BANK_VIEWS)/l1d_bank.lef
 L1D_BANK_LIB = $(L1D_BANK_VIEWS)/l1d_bank_ss.lib
@@ -38,7 +39,8 @@ L1D_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(L1D_TOP_THREADS) L1D_BANK_VIEWS=$(L1D_BANK_VIEWS) L1D_TOP_NETLIST=$(L1D_TOP_NETLIST) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*'
 
-.PHONY: l1d_top_synth l1d_top_floorplan l1d_top_place l1d_top_timing l1d_top_def l1d_top_image l1d_top_force
+.PHONY: l1d_top_synth l1d_top_floorplan l1d_top_place l1d_top_timing l1d_top_route_check l1d_top_def l1d_top_image \
+	l1d_top_check l1d_top_check_bad l1d_top_force
 
 l1d_top_force:
 
@@ -87,9 +89,24 @@ $(L1D_TOP_BUILD)/reports/timing_func_ss.txt: $(L1D_TOP_BUILD)/stamps/timing
 	mkdir -p $(@D)
 	L1D_TOP_REPORT=$(abspath $@) $(L1D_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/l1d_top/report_timing.tcl) \
 		> $(L1D_TOP_BUILD)/timing.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/timing.log; exit 1; }
-	@grep -E "^(wns|tns|hold|under)" $@
+	@grep -E "^(wns|tns|failing|hold|under)" $@
 
 l1d_top_timing: $(L1D_TOP_BUILD)/reports/timing_func_ss.txt
+
+# Global route of the placed top, for congestion and timing on routed wire lengths and layers
+$(L1D_TOP_BUILD)/stamps/route_check: l1d_top_force | $(L1D_TOP_PLACED)
+	@$(call l1d_top_stamp,$(L1D_TOP_PLACED) $(L1D_TOP_SDC) flow/l1d_top/route_check.tcl,)
+
+$(L1D_TOP_BUILD)/reports/route_check_func_ss.txt: $(L1D_TOP_BUILD)/stamps/route_check
+	@echo "l1d_top: global route check"
+	mkdir -p $(@D)
+	L1D_TOP_REPORT=$(abspath $@) L1D_TOP_CONGESTION=$(abspath $(@D))/congestion.rpt \
+		$(L1D_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/l1d_top/route_check.tcl) \
+		> $(L1D_TOP_BUILD)/route_check.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/route_check.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(L1D_TOP_BUILD)/route_check.log | tail -1
+	@grep -E "^(wns|tns|failing)" $@
+
+l1d_top_route_check: $(L1D_TOP_BUILD)/reports/route_check_func_ss.txt
 
 # Placed DEF for the early sign-off and the picture
 $(L1D_TOP_BUILD)/stamps/def: l1d_top_force | $(L1D_TOP_PLACED)
@@ -101,6 +118,15 @@ $(L1D_TOP_BUILD)/l1d_top_placed.def: $(L1D_TOP_BUILD)/stamps/def
 		> $(L1D_TOP_BUILD)/def.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/def.log; exit 1; }
 
 l1d_top_def: $(L1D_TOP_BUILD)/l1d_top_placed.def
+
+# Floorplan rules on the placed DEF, and on a bad case that must fail
+l1d_top_check: $(L1D_TOP_BUILD)/l1d_top_placed.def
+	$(PYTHON) scripts/check_top_floorplan.py $< $(L1D_BANK_LEF)
+
+l1d_top_check_bad:
+	@if $(PYTHON) scripts/check_top_floorplan.py tests/cases/l1d_top_bad/placed.def tests/cases/l1d_top_bad/l1d_bank.lef; \
+	then echo "check_top_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_top_floorplan failed the bad floorplan, as it must"; fi
 
 # Layout picture from the DEF
 $(L1D_TOP_BUILD)/stamps/image: l1d_top_force | $(L1D_TOP_BUILD)/l1d_top_placed.def

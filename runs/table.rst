@@ -23,9 +23,18 @@ gated-first  detailed placement, gated, depth 12, 121.2 x 111.8 um     +10.5    
 ungated-d12  detailed placement, no gates, depth 12, 121.2 x 106.9 um  +33.7     0         +12.8  0.0999    n/a  7,162
 gated-d12    detailed placement, gated, depth 12, 121.2 x 106.9 um     +24.3     0         +11.5  0.0997    n/a  6,731
 ci-d12       same, from an empty build folder                          +24.3     0         +11.5  0.0997    n/a  6,731
+top-first    top placement, bank 111.78 um, registers in regions       -154.7    -102,567  +30.2  0.094     n/a  not kept
+top-flat     top placement, bank 106.92 um, flat chains                +77.2     0         +23.9  0.0962    n/a  not kept
+top-chains   same, chain nets kept                                     +45.3     0         +22.6  not kept  n/a  not kept
+top-syncs    same, synchronizer borders kept                           +41.4     0         +19.0  not kept  n/a  not kept
+top-gap      same, hub regions 10 um from the banks                    +63.6     0         +21.2  not kept  n/a  7,001
+top-wires    same, wires estimated by the routed layer mix             +54.1     0         +21.7  0.0942    n/a  6,230
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
 depth), ``l1d_bank_placement.rst`` (outline, utilization and timing at
-placement) and ``l1d_bank_ci_path.rst`` (times of the bank's CI steps). Each
-names the runs of its rows.
+placement), ``l1d_bank_ci_path.rst`` (times of the bank's CI steps) and
+``l1d_top_placement.rst`` (the top's outline, regions, chains and timing at
+placement, with the global route check of each run). Each names the runs of
+its rows. The top's rows time the top with the bank's SS abstract, hold at SS,
+and their area is the top's own cells without the banks.

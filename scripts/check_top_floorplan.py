@@ -10,6 +10,7 @@ ASPECT_RANGE = (1.8, 2.2)
 BANK_COUNT = 8
 CORE_BAND_UM = 60.0
 L2_BAND_UM = 90.0
+REGIONS = ("west_hub", "east_hub", "south_strip")
 SOUTH_PINS = ("ahb_", "scan_in", "scan_out", "tck", "tms", "tdi", "tdo", "trst_n", "test_mode", "scan_en")
 
 
@@ -25,6 +26,18 @@ def read_def(path):
         if match:
             name, master, x, y, orient = match.groups()
             components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+    regions = {}
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match:
+            regions[match.group(1)] = tuple(int(v) / units for v in match.groups()[1:])
+    groups = {}
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        words = entry.replace("\\", "").split()
+        if len(words) > 1 and "REGION" in words:
+            groups[words[1]] = (words[words.index("REGION") + 1], [w for w in words[2:words.index("+")]])
     pins = {}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
     for entry in section.split(";"):
@@ -32,7 +45,7 @@ def read_def(path):
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if name and place:
             pins[name.group(1).replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units)
-    return die, components, pins
+    return die, components, pins, regions, groups
 
 
 def read_lef_size(path, macro):
@@ -66,7 +79,7 @@ def main():
             failures.append(message)
 
     print(f"reading {args.def_file}", flush=True)
-    die, components, pins = read_def(args.def_file)
+    die, components, pins, regions, groups = read_def(args.def_file)
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"outline {width:.2f} x {height:.2f} um, aspect {aspect:.2f}")
@@ -115,6 +128,16 @@ def main():
     counted = sum(1 for name in pins if name.startswith(("core_", "l2_") + SOUTH_PINS))
     check(not wrong, f"{counted} core, L2, AHB-Lite, TAP and test pins on their edges"
                      + (": " + ", ".join(wrong[:10]) if wrong else ""))
+
+    # Regions
+    missing = sorted(set(REGIONS) - set(regions))
+    check(not missing, f"regions {', '.join(sorted(regions))}" + (f", missing {', '.join(missing)}" if missing else ""))
+    for group, (region, members) in sorted(groups.items()):
+        x0, y0, x1, y1 = regions[region]
+        outside = [name for name in members if name in components
+                   and not (x0 <= components[name][1] <= x1 and y0 <= components[name][2] <= y1)]
+        check(not outside, f"region {region} holds its {len(members)} cells"
+                           + (f": {len(outside)} outside, such as {', '.join(outside[:3])}" if outside else ""))
     return finish(failures)
 
 

@@ -26,8 +26,10 @@ export ADDITIONAL_LIBS = $(L1D_BANK_VIEWS)/l1d_bank_ss.lib
 export L1D_HUB_WIDTH = 50
 export L1D_CHANNEL = 12
 export L1D_SPINE = 12
-export L1D_NORTH_MARGIN = 35
-export L1D_SOUTH_MARGIN = 55
+export L1D_NORTH_MARGIN = 40
+export L1D_SOUTH_STRIP = 5.4
+# The south margin carries the same buses as the north one, above the south strip
+export L1D_SOUTH_MARGIN = 45.4
 export L1D_EDGE = 1.08
 
 bank_size := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(L1D_BANK_LEF))
@@ -47,6 +49,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = flow/l1d_top/floorplan.tcl
+export L1D_REGION_FILL = 0.25
+export L1D_HUB_GAP = 10
 export IO_CONSTRAINTS = flow/l1d_top/pins.tcl
 export PDN_TCL = flow/l1d_top/pdn.tcl
 

@@ -57,31 +57,72 @@ foreach inst [$block getInsts] {
 puts "clock gates on scan_en: $gates"
 
 # Hub and south strip regions
-# The registers of each unit keep their hierarchical names, so they are fenced by name, and the gates between
-# them follow. Other cells may still use the space.
+# Every cell carries its module's path in its name, so a unit is found by name, gates and registers alike. Other
+# cells may still use a region's space.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-# The hubs span the two bank rows, and the south strip takes the lower half of the south margin, so that the
-# margins keep room for the repeaters of the buses.
-set hub [expr {round($::env(L1D_HUB_WIDTH) * $dbu)}]
-set rows_bottom [expr {[$core yMin] + round($::env(L1D_SOUTH_MARGIN) * $dbu)}]
-set rows_top [expr {[$core yMax] - round($::env(L1D_NORTH_MARGIN) * $dbu)}]
-set strip_top [expr {[$core yMin] + round($::env(L1D_SOUTH_MARGIN) / 2.0 * $dbu)}]
-set units [list \
-  west_hub u_west_hub.* [list [$core xMin] $rows_bottom [expr {[$core xMin] + $hub}] $rows_top] \
-  east_hub u_east_hub.* [list [expr {[$core xMax] - $hub}] $rows_bottom [$core xMax] $rows_top] \
-  south_strip u_south.* [list [expr {[$core xMin] + $hub}] [$core yMin] [expr {[$core xMax] - $hub}] $strip_top]]
-foreach {name pattern box} $units {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bank_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    break
+  }
+}
+
+# Find the spine's middle on the row grid
+set spine_rows [expr {round(($::env(L1D_SOUTH_MARGIN) + $bank_height + $::env(L1D_SPINE) / 2.0) * $dbu / $row_height)}]
+set spine_y [expr {[$core yMin] + $spine_rows * $row_height}]
+
+# Keep the hub regions L1D_HUB_GAP away from the banks. Every bus that turns from a margin into a hub passes there,
+# and a region that abutted the banks overflowed in global routing.
+set hub_width [expr {round($::env(L1D_HUB_WIDTH) * $dbu)}]
+set hub_gap [expr {round($::env(L1D_HUB_GAP) * $dbu)}]
+
+# Collect the cells of one unit and their area
+proc unit_cells {block pattern} {
+  set cells {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [list $cells $area]
+}
+
+# Centre a hub region on the spine, tall enough to hold its cells at L1D_REGION_FILL
+proc hub_box {area x_min x_max spine_y row_height} {
+  set half [expr {$area / ($x_max - $x_min) / $::env(L1D_REGION_FILL) / 2.0}]
+  set half [expr {int(ceil($half / $row_height)) * $row_height}]
+  return [list $x_min [expr {$spine_y - $half}] $x_max [expr {$spine_y + $half}]]
+}
+
+# Fence each unit, the strip along the bottom of the south margin under the buses
+set strip_top [expr {[$core yMin] + round($::env(L1D_SOUTH_STRIP) * $dbu)}]
+foreach {name pattern} {west_hub u_west_hub.* east_hub u_east_hub.* south_strip u_south.*} {
+  lassign [unit_cells $block $pattern] cells area
+  switch $name {
+    west_hub {
+      set box [hub_box $area [$core xMin] [expr {[$core xMin] + $hub_width - $hub_gap}] $spine_y $row_height]
+    }
+    east_hub {
+      set box [hub_box $area [expr {[$core xMax] - $hub_width + $hub_gap}] [$core xMax] $spine_y $row_height]
+    }
+    south_strip {
+      set box [list [expr {[$core xMin] + $hub_width}] [$core yMin] [expr {[$core xMax] - $hub_width}] $strip_top]
+    }
+  }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region ${name}_cells]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
+  foreach inst $cells {
+    $group addInst $inst
   }
-  puts "region $name: $members cells"
+  lassign $box x0 y0 x1 y1
+  puts [format "region %s: %d cells, %.1f um2, box %.3f %.3f %.3f %.3f, %.0f%% full" $name [llength $cells] \
+    [expr {$area / $dbu / $dbu}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+    [expr {$y1 / double($dbu)}] [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
 }

@@ -12,6 +12,7 @@ set report $::env(L1D_TOP_REPORT)
 set out [open $report w]
 puts $out [format "wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $out [format "tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $out "failing ends [sta::endpoint_violation_count max]"
 puts $out [format "hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $out
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \

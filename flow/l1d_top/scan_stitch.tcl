@@ -131,6 +131,10 @@ proc lockup_latch {inst input} {
   lassign [$inst getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+  }
   [$latch findITerm D] connect $input
   [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
   set output [odb::dbNet_create $block "[$inst getName]_lockup_q"]
