@@ -154,3 +154,6 @@ foreach name [dict keys $old_drivers] {
     }
 }
 puts "scan: scan_en drives $leaf_count tile buffers through [llength $band_inputs] band buffers and a root"
+
+# Tie the new buffers to the supplies
+global_connect

@@ -142,6 +142,8 @@ proc lockup_latch {inst input} {
   return $output
 }
 
+# End the hclk segment on a safe flop too, since the lockup latch reads it
+set fabric_flops [chain_end_safe $fabric_flops]
 set ::lockup_after {}
 if {[llength $fabric_flops] && [llength $shared]} {
   set ::lockup_after [list [[lindex $fabric_flops end] getName]]
@@ -153,3 +155,6 @@ foreach flops $chains {
   stitch $index [chain_end_safe $flops]
   incr index
 }
+
+# Tie the lockup latch to the supplies
+global_connect
