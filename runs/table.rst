@@ -23,6 +23,7 @@ gated-first  detailed placement, gated, depth 12, 121.2 x 111.8 um     +10.5    
 ungated-d12  detailed placement, no gates, depth 12, 121.2 x 106.9 um  +33.7     0         +12.8  0.0999    n/a  7,162
 gated-d12    detailed placement, gated, depth 12, 121.2 x 106.9 um     +24.3     0         +11.5  0.0997    n/a  6,731
 ci-d12       same, from an empty build folder                          +24.3     0         +11.5  0.0997    n/a  6,731
+supply-d12   same, scan_en tree tied to the supplies, fixed RTL        +22.9     0         +13.5  0.0996    n/a  6,719
 top-first    top placement, bank 111.78 um, registers in regions       -154.7    -102,567  +30.2  0.094     n/a  not kept
 top-flat     top placement, bank 106.92 um, flat chains                +77.2     0         +23.9  0.0962    n/a  not kept
 top-chains   same, chain nets kept                                     +45.3     0         +22.6  not kept  n/a  not kept
