@@ -8,6 +8,7 @@ module l1d_east_channel_queue #(
   input                    rst_n,
   input                    link_up,
   input                    take,
+  input                    granted,
   input  [STAGE_WIDTH-1:0] take_data,
   output                   stage_valid,
   output [STAGE_WIDTH-1:0] stage_data,
@@ -92,8 +93,9 @@ module l1d_east_channel_queue #(
     end
   end
 
-  // Grant another transfer only if the stage and queue can hold it after the next edge
-  wire [2:0] held_next = {1'b0, queued} + {2'd0, stage_valid_q} + {2'd0, take} - {2'd0, send};
+  // Grant another transfer only if the stage and queue can hold it after the next edge. The
+  // grant of this cycle stands in for the take, so that no bank input reaches the next grant.
+  wire [2:0] held_next = {1'b0, queued} + {2'd0, stage_valid_q} + {2'd0, granted} - {2'd0, send};
   assign room = (held_next < 3'd3);
 
   assign stage_valid = stage_valid_q;

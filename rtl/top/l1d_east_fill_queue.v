@@ -110,17 +110,23 @@ module l1d_east_fill_queue (
   reg [263:0] trunk0_beat_q;
   reg [263:0] trunk1_beat_q;
 
-  wire [7:0] send_valid = send_turn_q ? trunk1_valid_q : trunk0_valid_q;
   wire       fill_free  = fill_turn_q ? ~(|trunk1_valid_q) : ~(|trunk0_valid_q);
   wire [7:0] head_valid = 8'd1 << head_bank;
 
+  reg [7:0]   out_valid_q;
+  reg [263:0] out_beat_q;
+
   assign pop   = (count_q != 3'd0) & fill_free;
-  assign taken = |(send_valid & fill_ready);
+  assign taken = |(out_valid_q & fill_ready);
 
   wire load0  = pop & ~fill_turn_q;
   wire load1  = pop & fill_turn_q;
   wire taken0 = taken & ~send_turn_q;
   wire taken1 = taken & send_turn_q;
+
+  wire [7:0] trunk0_valid_next = load0 ? head_valid : taken0 ? 8'd0 : trunk0_valid_q;
+  wire [7:0] trunk1_valid_next = load1 ? head_valid : taken1 ? 8'd0 : trunk1_valid_q;
+  wire       send_turn_next    = send_turn_q ^ taken;
 
   always @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -129,16 +135,10 @@ module l1d_east_fill_queue (
       trunk0_valid_q <= 8'd0;
       trunk1_valid_q <= 8'd0;
     end else begin
-      fill_turn_q <= fill_turn_q ^ pop;
-      send_turn_q <= send_turn_q ^ taken;
-      if (load0)
-        trunk0_valid_q <= head_valid;
-      else if (taken0)
-        trunk0_valid_q <= 8'd0;
-      if (load1)
-        trunk1_valid_q <= head_valid;
-      else if (taken1)
-        trunk1_valid_q <= 8'd0;
+      fill_turn_q    <= fill_turn_q ^ pop;
+      send_turn_q    <= send_turn_next;
+      trunk0_valid_q <= trunk0_valid_next;
+      trunk1_valid_q <= trunk1_valid_next;
     end
   end
 
@@ -154,12 +154,32 @@ module l1d_east_fill_queue (
     end
   end
 
-  wire [263:0] send_beat = send_turn_q ? trunk1_beat_q : trunk0_beat_q;
+  // Output register, a copy of the trunk register that is sent in the next cycle, so that the
+  // broadcast to the banks starts at flip-flops. The ready of the banks only selects between
+  // two beats decided from registers.
+  wire [263:0] next0_beat = load0 ? head_beat[263:0] : trunk0_beat_q;
+  wire [263:0] next1_beat = load1 ? head_beat[263:0] : trunk1_beat_q;
+  wire [263:0] stay_beat  = send_turn_q ? next1_beat : next0_beat;
+  wire [263:0] move_beat  = send_turn_q ? next0_beat : next1_beat;
 
-  assign fill_valid = send_valid;
-  assign fill_set   = send_beat[263:259];
-  assign fill_grant = send_beat[258:257];
-  assign fill_last  = send_beat[256];
-  assign fill_data  = send_beat[255:0];
+  always @(posedge clk) begin
+    if (!rst_n || !link_up)
+      out_valid_q <= 8'd0;
+    else
+      out_valid_q <= send_turn_next ? trunk1_valid_next : trunk0_valid_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      out_beat_q <= 264'd0;
+    else
+      out_beat_q <= taken ? move_beat : stay_beat;
+  end
+
+  assign fill_valid = out_valid_q;
+  assign fill_set   = out_beat_q[263:259];
+  assign fill_grant = out_beat_q[258:257];
+  assign fill_last  = out_beat_q[256];
+  assign fill_data  = out_beat_q[255:0];
 
 endmodule

@@ -5,9 +5,9 @@ module l1d_east_request_arbiter (
   input          rst_n,
   input          link_up,
   input  [7:0]   miss_valid,
-  input  [7:0]   miss_kind,
-  input  [295:0] miss_addr,
-  output [7:0]   miss_ready,
+  input          collect_kind,
+  input  [36:0]  collect_addr,
+  output [7:0]   grant_next,
   output         request_taken,
   input  [152:0] wb_held,
   output         l2_req_valid,
@@ -28,22 +28,14 @@ module l1d_east_request_arbiter (
   wire [7:0] taken_now = grant_q & miss_valid;
   wire       transfer  = |taken_now;
 
-  // Select the granted bank's request
-  reg        granted_kind;
-  reg [36:0] granted_addr;
-  reg [2:0]  granted_bank;
+  // Number the granted bank. Its request comes in on the collection chains.
+  reg [2:0] granted_bank;
   integer i;
   always @(*) begin
-    granted_kind = 1'b0;
-    granted_addr = 37'd0;
     granted_bank = 3'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      if (grant_q[i]) begin
-        granted_kind = miss_kind[i];
-        granted_addr = miss_addr[37*i +: 37];
+    for (i = 0; i < 8; i = i + 1)
+      if (grant_q[i])
         granted_bank = i[2:0];
-      end
-    end
   end
 
   wire        room;
@@ -72,7 +64,8 @@ module l1d_east_request_arbiter (
     .rst_n       (rst_n),
     .link_up     (link_up),
     .take        (transfer),
-    .take_data   ({granted_kind, granted_addr, granted_bank, granted_bank, granted_addr[4:0]}),
+    .granted     (|grant_q),
+    .take_data   ({collect_kind, collect_addr, granted_bank, granted_bank, collect_addr[4:0]}),
     .stage_data  (stage_data),
     .stage_beat  (stage_data),
     .room        (room),
@@ -111,11 +104,13 @@ module l1d_east_request_arbiter (
   assign l2_req_id    = out_data_q[7:0];
 
   // Grant round robin among the banks that requested in the last cycle and were not served
-  // at its end. Only the room check sees the banks' valid bits of this cycle.
+  // at its end. The next grant depends on registers only, because it is copied into a
+  // register at each bank column.
   wire [7:0] candidates = waiting_q & ~taken_q;
   wire [7:0] upper      = candidates & above_q;
   wire [7:0] pool       = (|upper) ? upper : candidates;
   wire [7:0] pick       = pool & (~pool + 8'd1);
+  wire [7:0] grant_load = (room && link_up) ? pick : 8'd0;
 
   always @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -124,7 +119,7 @@ module l1d_east_request_arbiter (
       waiting_q <= 8'd0;
       taken_q   <= 8'd0;
     end else begin
-      grant_q   <= room ? pick : 8'd0;
+      grant_q   <= grant_load;
       waiting_q <= miss_valid;
       taken_q   <= taken_now;
       if (|grant_q)
@@ -132,7 +127,7 @@ module l1d_east_request_arbiter (
     end
   end
 
-  assign miss_ready    = grant_q;
+  assign grant_next    = grant_load;
   assign request_taken = transfer;
 
 endmodule

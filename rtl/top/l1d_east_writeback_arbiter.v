@@ -6,7 +6,7 @@ module l1d_east_writeback_arbiter (
   input          link_up,
   input  [7:0]   wb_valid,
   input  [7:0]   wb_last,
-  output [7:0]   wb_grant,
+  output [7:0]   grant_next,
   input  [1:0]   collect_kind,
   input  [36:0]  collect_addr,
   input          collect_last,
@@ -38,14 +38,14 @@ module l1d_east_writeback_arbiter (
   reg [8:0] grant_q;
   reg [8:0] above_q;
   reg [8:0] waiting_q;
+  reg [8:0] waiting_last_q;
   reg [8:0] taken_q;
   reg       lock_q;
   reg [8:0] lock_grant_q;
 
-  wire [8:0] taken_now     = grant_q & requests;
-  wire       transfer      = |taken_now;
-  wire       transfer_last = |(taken_now & lasts);
-  wire       from_hub      = grant_q[8];
+  wire [8:0] taken_now = grant_q & requests;
+  wire       transfer  = |taken_now;
+  wire       from_hub  = grant_q[8];
 
   reg [2:0] granted_bank;
   integer i;
@@ -87,6 +87,7 @@ module l1d_east_writeback_arbiter (
     .rst_n       (rst_n),
     .link_up     (link_up),
     .take        (transfer),
+    .granted     (|grant_q),
     .take_data   ({take_kind, take_addr, take_bank, take_last, collect_data}),
     .stage_valid (stage_valid),
     .stage_data  (stage_data),
@@ -113,41 +114,56 @@ module l1d_east_writeback_arbiter (
                     held_valid[1], tail_data[306:257],
                     held_valid[0], head_data[306:257]};
 
-  // Hold the grant on one requester from the first beat to the last. Otherwise grant round
-  // robin among the requesters seen in the last cycle and not served at its end, so that
-  // only the lock and the room check see the banks' valid bits of this cycle.
-  wire       locked_next = transfer ? ~transfer_last : lock_q;
-  wire [8:0] lock_grant  = transfer ? grant_q : lock_grant_q;
+  // Decide the next grant from registers only, because it is copied into a register at each
+  // bank column. This relies on the bank's writeback port: a beat stays on the port until it
+  // is taken, beat 1 follows in the cycle after beat 0 is taken, and a two-beat message starts
+  // only after a cycle with wb_valid low. A requester that showed a beat in the last cycle and
+  // was not served still shows that beat, so a grant to it moves that beat for certain.
+  wire [8:0] known       = waiting_q & ~taken_q;
+  wire [8:0] moving      = grant_q & known;
+  wire       first_beat  = |(moving & ~waiting_last_q);
+  wire       single_beat = |(moving & waiting_last_q);
 
-  wire [8:0] candidates = waiting_q & ~taken_q;
+  // Hold the grant on one requester from its beat 0 until beat 1 has been granted
+  wire       locked_next = first_beat | (lock_q & ~(|grant_q));
+  wire [8:0] lock_grant  = first_beat ? grant_q : lock_grant_q;
+
+  // Grant round robin among the requesters with a known beat that are not granted now
+  wire [8:0] candidates = known & ~grant_q;
   wire [8:0] upper      = candidates & above_q;
   wire [8:0] pool       = (|upper) ? upper : candidates;
   wire [8:0] pick       = pool & (~pool + 9'd1);
 
-  wire [8:0] grant_next = !room       ? 9'd0 :
-                          locked_next ? lock_grant :
-                                        pick;
+  // Grant a requester again after a single beat if no other one waits. It can only show
+  // nothing or another single beat, and this keeps one FillAck every other cycle from a bank.
+  wire [8:0] grant_load = (!room || !link_up) ? 9'd0 :
+                          locked_next         ? lock_grant :
+                          (|candidates)       ? pick :
+                          single_beat         ? grant_q :
+                                                9'd0;
 
   always @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      grant_q      <= 9'd0;
-      above_q      <= 9'd0;
-      waiting_q    <= 9'd0;
-      taken_q      <= 9'd0;
-      lock_q       <= 1'b0;
-      lock_grant_q <= 9'd0;
+      grant_q        <= 9'd0;
+      above_q        <= 9'd0;
+      waiting_q      <= 9'd0;
+      waiting_last_q <= 9'd0;
+      taken_q        <= 9'd0;
+      lock_q         <= 1'b0;
+      lock_grant_q   <= 9'd0;
     end else begin
-      grant_q      <= grant_next;
-      waiting_q    <= requests;
-      taken_q      <= taken_now;
-      lock_q       <= locked_next;
-      lock_grant_q <= lock_grant;
+      grant_q        <= grant_load;
+      waiting_q      <= requests;
+      waiting_last_q <= lasts;
+      taken_q        <= taken_now;
+      lock_q         <= locked_next;
+      lock_grant_q   <= lock_grant;
       if (|grant_q)
         above_q <= ~(grant_q | (grant_q - 9'd1));
     end
   end
 
-  assign wb_grant  = grant_q[7:0];
+  assign grant_next = grant_load[7:0];
   assign ack_taken = transfer & from_hub;
 
   assign fill_ack_sent  = send & (l2_wb_kind == KIND_FILL_ACK);

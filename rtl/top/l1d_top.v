@@ -145,6 +145,8 @@ module l1d_top (
   wire [7:0]    wb_last;
   wire [2047:0] wb_data;
   wire [7:0]    wb_ready;
+  wire [7:0]    miss_grant_next;
+  wire [7:0]    wb_grant_next;
   wire [7:0]    mbist_empty;
   wire [7:0]    mbist_sweeping;
 
@@ -211,23 +213,50 @@ module l1d_top (
 
   assign wake_chain[4] = 6'd0;
 
-  // Writeback collection chains along the margins, gated by the east hub's grant. The grant
-  // crosses the row and the beat comes back to the east hub in one cycle, the longest wire
-  // path of the top (about 960 um to and from column 0).
+  // Writeback and miss collection chains along the margins. Each column gates its banks with
+  // its own copy of the east hub's grant register, so only the way back east is in the cycle.
   wire [295:0] wb_north_chain [0:4];
   wire [295:0] wb_south_chain [0:4];
+  wire [37:0]  miss_north_chain [0:4];
+  wire [37:0]  miss_south_chain [0:4];
 
-  assign wb_north_chain[0] = 296'd0;
-  assign wb_south_chain[0] = 296'd0;
+  assign wb_north_chain[0]   = 296'd0;
+  assign wb_south_chain[0]   = 296'd0;
+  assign miss_north_chain[0] = 38'd0;
+  assign miss_south_chain[0] = 38'd0;
 
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : gen_column
+      wire [1:0] wb_grant_column;
+      wire [1:0] miss_grant_column;
       wire north_wake = wake_grant[k] & wake_valid[k];
       wire south_wake = wake_grant[k+4] & wake_valid[k+4];
       wire north_wb   = wb_ready[k] & wb_valid[k];
       wire south_wb   = wb_ready[k+4] & wb_valid[k+4];
+      wire north_miss = miss_ready[k] & miss_valid[k];
+      wire south_miss = miss_ready[k+4] & miss_valid[k+4];
       wire [5:0] wake_column;
+
+      // Copy the hub's grant registers at the column
+      l1d_pipe_stage #(.WIDTH(2)) u_wb_grant_column (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     ({wb_grant_next[k+4], wb_grant_next[k]}),
+        .q     (wb_grant_column)
+      );
+
+      l1d_pipe_stage #(.WIDTH(2)) u_miss_grant_column (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     ({miss_grant_next[k+4], miss_grant_next[k]}),
+        .q     (miss_grant_column)
+      );
+
+      assign wb_ready[k]     = wb_grant_column[0];
+      assign wb_ready[k+4]   = wb_grant_column[1];
+      assign miss_ready[k]   = miss_grant_column[0];
+      assign miss_ready[k+4] = miss_grant_column[1];
 
       assign return0_chain[k] = return0_chain[k+1]
                               | {ld0_resp_valid[k], ld0_resp_status[2*k +: 2], ld0_resp_data[64*k +: 64]}
@@ -250,10 +279,16 @@ module l1d_top (
                                  | ({296{north_wb}} & {wb_kind[2*k +: 2], wb_addr[37*k +: 37], wb_last[k], wb_data[256*k +: 256]});
       assign wb_south_chain[k+1] = wb_south_chain[k]
                                  | ({296{south_wb}} & {wb_kind[2*(k+4) +: 2], wb_addr[37*(k+4) +: 37], wb_last[k+4], wb_data[256*(k+4) +: 256]});
+
+      assign miss_north_chain[k+1] = miss_north_chain[k]
+                                   | ({38{north_miss}} & {miss_kind[k], miss_addr[37*k +: 37]});
+      assign miss_south_chain[k+1] = miss_south_chain[k]
+                                   | ({38{south_miss}} & {miss_kind[k+4], miss_addr[37*(k+4) +: 37]});
     end
   endgenerate
 
-  wire [295:0] wb_collect = wb_north_chain[4] | wb_south_chain[4];
+  wire [295:0] wb_collect   = wb_north_chain[4] | wb_south_chain[4];
+  wire [37:0]  miss_collect = miss_north_chain[4] | miss_south_chain[4];
 
   // West hub
   wire       lines_pending;
@@ -354,12 +389,12 @@ module l1d_top (
     .l2_wb_credit     (l2_wb_credit),
     .l2_link_up       (l2_link_up),
     .bank_miss_valid  (miss_valid),
-    .bank_miss_kind   (miss_kind),
-    .bank_miss_addr   (miss_addr),
-    .bank_miss_ready  (miss_ready),
+    .miss_grant_next  (miss_grant_next),
+    .miss_chain_kind  (miss_collect[37]),
+    .miss_chain_addr  (miss_collect[36:0]),
     .bank_wb_valid    (wb_valid),
     .bank_wb_last     (wb_last),
-    .bank_wb_grant    (wb_ready),
+    .wb_grant_next    (wb_grant_next),
     .wb_collect_kind  (wb_collect[295:294]),
     .wb_collect_addr  (wb_collect[293:257]),
     .wb_collect_last  (wb_collect[256]),
