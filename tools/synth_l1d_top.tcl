@@ -48,13 +48,13 @@ foreach define [dict get $options -defines] {
 }
 read_rtl {*}$rtl_options {*}[dict get $options -files]
 
-# Keep the load-return, wake and writeback chains as written, one OR stage at each bank column. The spine and the
+# Keep the load-return, wake, writeback and miss chains as written, one OR stage at each bank column. The spine and the
 # margins are sized for one bus of each kind, and a flattened chain sends every bank's bus to its hub on its own
 # wires. The constant ends of the chains are left out.
 set chain_nets {}
-foreach net [get_nets {return0_chain* return1_chain* wake_chain* wb_north_chain* wb_south_chain*}] {
+foreach net [get_nets {return0_chain* return1_chain* wake_chain* wb_north_chain* wb_south_chain* miss_north_chain* miss_south_chain*}] {
   set name [get_full_name $net]
-  if {![regexp {^(return|wake)\w*\[4\]} $name] && ![regexp {^wb_\w*\[0\]} $name]} {
+  if {![regexp {^(return|wake)\w*\[4\]} $name] && ![regexp {^(wb|miss)_\w*\[0\]} $name]} {
     lappend chain_nets $net
   }
 }
