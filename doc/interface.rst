@@ -212,8 +212,9 @@ Protocol seen at the L2
   been acknowledged with FillAck. A GetS whose fill grants S may be followed
   by a GetM for the same line (an upgrade), sent after the FillAck.
 - The L2 must send no probe for a line between sending its fill and receiving
-  its FillAck, because the probe and fill channels are not ordered with each
-  other.
+  its FillAck, and no fill for a line while a probe that it sent to the cache
+  for that line is unanswered, because the probe and fill channels are not
+  ordered with each other.
 - A probe is answered on the writeback channel: PrbData (two beats, the
   line's data) when the line is modified, PrbAck otherwise. PrbInv leaves the
   line invalid. PrbShared leaves a valid line shared. A pending line keeps its

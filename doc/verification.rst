@@ -47,11 +47,18 @@ The L2 model returns as many request and writeback credits as a run asks for
 credits, and returns a credit for every beat after a random delay. It answers
 GetS with E, or with S when the run has other sharers, and GetM with M. It
 holds fills back when a run asks for it, sends probes to lines the cache holds
-or not, and writes, as another agent, lines that the cache cannot hold. A
-request for a line that it granted M is taken as a sign that the line's
-WbData is on its way, and the fill waits for that WbData. It
-drops its directory, its credits and every open request when ``l2_link_up``
-falls, and never sends a fill for a request cancelled that way.
+or not, and writes, as another agent, lines that the cache cannot hold. It
+takes WbData and PrbData for a line granted E or M. A request for a line that
+the directory lists as held means that the cache has dropped it, so a WbData
+for that line arriving after the request is an error. It drops its directory,
+its credits and every open request when ``l2_link_up`` falls, and never sends
+a fill for a request cancelled that way. When the link falls without
+``rst_n`` (the sweep after an MBIST run), the directory must show no line
+held, no request open and no store unperformed, because a run may only start
+with every bank empty. It normally holds a fill while a probe of its line is
+open. In ``probe_before_fill`` it does not, and a probe response that comes
+ahead of the line's FillAck is then taken as having met the pending line, so
+the grant stands.
 
 Running it
 ----------
@@ -120,15 +127,22 @@ message order               fills, WbData and PrbData have two beats with
                             without data
 protocol at the L2          one request per id until its FillAck, FillAck
                             only after a fill, WbData and PrbData only for a
-                            line held in E or M, a probe response only for an
-                            open probe
+                            line held in E or M and never after a request for
+                            that line, a probe response only for an open
+                            probe
 no byte lost                at the end of each random and reset run every
                             word is read back, every held line is probed out,
                             and the L2's copy must equal the model
 reset behaviour             core ports and responses are quiet from the
                             second edge of ``rst_n``, the link rises 256 to
-                            280 cycles after release, and ``hreadyout`` is
-                            high with OKAY in ``hresetn``
+                            280 cycles after release, STATUS bit 1 is high
+                            only while ``rst_n`` is asserted, and
+                            ``hreadyout`` is high with OKAY in ``hresetn``
+MBIST start and sweep       a run starts only with every bank empty (the link
+                            check above), a refused start keeps the last
+                            result and reopens the ports, and after a run
+                            the link is low for 248 to 280 cycles with STATUS
+                            showing the sweep
 AHB-Lite                    ERROR responses are two cycles long, and a
                             core-domain register answers within 16 wait
                             states
@@ -196,9 +210,9 @@ random
    drained rises. The run ends by reading back every word and probing every
    held line out.
 races
-   The directed cases of the review findings, listed below, one after
-   another, then the final probe-out. ``r2_fill_after_reset`` is part of
-   ``reset_core``.
+   The directed cases of the review findings and of the mutant survivors,
+   listed below, one after another, then the final probe-out.
+   ``r2_fill_after_reset`` is part of ``reset_core``.
 reset_core
    Two rounds of random traffic, each cut by ``rst_n`` while an AHB read of
    LOADS is in progress and while the L2 holds the fill of a request. It
@@ -218,14 +232,16 @@ reset_fabric
 mbist_one
    MBIST on the macro with the planted fault must report it at its macro and
    address, in MBIST_STAT and MBIST_RESULT. During the run the core ports are
-   not ready, the link stays up and a probe gets PrbAck. A run on another
+   not ready, the link stays up and a probe gets PrbAck. After the run the
+   link falls for the sweep, STATUS shows the sweep without the reset bit, and
+   the cache issues its initial credits again. A run on another
    macro of the bank reports no fault. A run cut by ``rst_n`` leaves both
    results clear. Random traffic away from the faulty bank follows.
 mbist_all
    MBIST on all 80 macros reports the planted fault. After the sweep every
    first load misses. A start with lines present is refused (MBIST_STAT,
    STATUS bit 6, MBIST_RESULT), the last run's result stays, and those lines
-   still hit afterwards.
+   still hit afterwards. Case ``dr07_start_with_store_in_flight`` follows.
 registers
    ID, STATUS, MBIST_RESULT and CONTROL at idle, then every counter after a
    clear, during traffic (within the testbench's bounds) and after it.
@@ -257,78 +273,186 @@ Directed cases
 Every case checks its own outcome as well as the scoreboard, and waits for
 the cache and the L2 to be quiet before the next case.
 
-==============================  ======  ===========================================
-case                            finding what it does and checks
-==============================  ======  ===========================================
-dr01_byte_stores_one_word       DR-01   Eight byte stores to one word in
-                                        consecutive cycles, on a modified line and
-                                        on a pending one. The word read back holds
-                                        all eight bytes.
-dr01_store_before_fill          DR-01   A partial store 0 to 5 cycles before the
-                                        fill of its line is released, with E and S
-                                        grants. The stored bytes survive the merge,
-                                        and an S grant is followed by one GetM.
-dr01_store_before_probe         DR-01   A partial store 0 to 5 cycles before a
-                                        PrbInv or PrbShared of its modified line.
-                                        The PrbData holds the store, or a GetM
-                                        follows, and the word reads back new.
-dr02_two_misses_one_line        DR-02   Two loads to one absent line in consecutive
-                                        cycles on one port, on both ports, and in
-                                        one cycle. Only one GetS is sent.
-dr02_two_misses_one_set         DR-02   Two misses to two lines of one set in
-                                        consecutive cycles, by loads and by a store
-                                        and a load. Each line gets one request, the
-                                        second after the first line's FillAck.
-dr03_store_held_in_top          DR-03   16 stores to a bank that merges four fills
-                                        back to back, then a store to an idle bank
-                                        and a load of its word. The load returns
-                                        the held store's data.
-dr04_three_stores_around_merge  DR-04   Three stores to one word before, during and
-                                        after a merge, to different bytes and to
-                                        the whole word, at three spacings. The last
-                                        store wins.
-dr05                            DR-05   The ``miss_stream`` run and its figure.
-dr06                            DR-06   The ``reset_core`` and ``reset_fabric``
-                                        runs.
-dr07                            DR-07   The ``mbist_one`` and ``mbist_all`` runs.
-dr08_merges_end_together        DR-08   Merges in banks 2 and 6 whose fills are
-                                        released 0 to 21 cycles apart. Every miss
-                                        gets its wake and every load completes.
-dr09_staging_credits            DR-09   200 stores to one bank while it merges six
-                                        fills back to back. Every store is taken
-                                        and every word reads back right.
-dr11_store_then_loads           DR-11   A store to bank 4, then 40 loads to bank 4
-                                        every other cycle (no replay allowed) and
-                                        every cycle (at most 4 replays). The store
-                                        is then seen.
-r2_victim_probe                 R2-1    The cache's writeback credits are used up,
-                                        a fifth line evicts a modified one, and all
-                                        four old lines are probed. The victim gets
-                                        PrbAck after its WbData, the others
-                                        PrbData.
-r2_polling_store                R2-2    A store to bank 0 (a modified line, then an
-                                        absent one) with loads to bank 0 on both
-                                        ports every cycle. Drained rises, or the
-                                        GetM reaches the L2, within 64 cycles.
-r2_fill_after_reset             R2-3    A request whose fill the L2 holds when
-                                        ``rst_n`` pulses. No fill is sent for it,
-                                        and the next miss of the line gets one
-                                        request, one fill and the right data.
-r2_sequential_loads             R2-4    Port 0 reads words 0 to 7 of a resident
-                                        line in successive cycles while port 1 does
-                                        the same in another bank. Every load hits
-                                        without replay.
-==============================  ======  ===========================================
+================================  =======  ===========================================
+case                              finding  what it does and checks
+================================  =======  ===========================================
+dr01_byte_stores_one_word         DR-01    Eight byte stores to one word in
+                                           consecutive cycles, on a modified line and
+                                           on a pending one. The word read back holds
+                                           all eight bytes.
+dr01_store_before_fill            DR-01    A partial store 0 to 5 cycles before the
+                                           fill of its line is released, with E and S
+                                           grants. The stored bytes survive the merge,
+                                           and an S grant is followed by one GetM.
+dr01_store_before_probe           DR-01    A partial store 0 to 5 cycles before a
+                                           PrbInv or PrbShared of its modified line.
+                                           The PrbData holds the store, or a GetM
+                                           follows, and the word reads back new.
+dr02_two_misses_one_line          DR-02    Two loads to one absent line in consecutive
+                                           cycles on one port, on both ports, and in
+                                           one cycle. Only one GetS is sent.
+dr02_two_misses_one_set           DR-02    Two misses to two lines of one set in
+                                           consecutive cycles, by loads and by a store
+                                           and a load. Each line gets one request, the
+                                           second after the first line's FillAck.
+dr03_store_held_in_top            DR-03    16 stores to a bank that merges four fills
+                                           back to back, then a store to an idle bank
+                                           and a load of its word. The load returns
+                                           the held store's data.
+dr04_three_stores_around_merge    DR-04    Three stores to one word before, during and
+                                           after a merge, to different bytes and to
+                                           the whole word, at three spacings. The last
+                                           store wins.
+dr05                              DR-05    The ``miss_stream`` run and its figure.
+dr06                              DR-06    The ``reset_core`` and ``reset_fabric``
+                                           runs.
+dr07                              DR-07    The ``mbist_one`` and ``mbist_all`` runs.
+dr07_start_with_store_in_flight   DR-07    Sixteen MBIST starts, each after a core
+                                           reset, with six stores to absent lines and
+                                           a load miss pushed 12 to 42 cycles (in
+                                           steps of 2) after Exit1-DR of the start.
+                                           The start must be refused with the result
+                                           left clear and the ports reopened, or run
+                                           with no line, request or store in the
+                                           cache. Every word is read back. Part of
+                                           ``mbist_all``.
+dr08_merges_end_together          DR-08    Merges in banks 2 and 6 whose fills are
+                                           released 0 to 21 cycles apart. Every miss
+                                           gets its wake and every load completes.
+dr09_staging_credits              DR-09    200 stores to one bank while it merges six
+                                           fills back to back. Every store is taken
+                                           and every word reads back right.
+dr11_store_then_loads             DR-11    A store to bank 4, then 40 loads to bank 4
+                                           every other cycle (no replay allowed) and
+                                           every cycle (at most 4 replays). The store
+                                           is then seen.
+r2_victim_probe                   R2-1     The cache's writeback credits are used up,
+                                           a fifth line evicts a modified one, and all
+                                           four old lines are probed. The victim gets
+                                           PrbAck after its WbData, the others
+                                           PrbData.
+r2_polling_store                  R2-2     A store to bank 0 (a modified line, then an
+                                           absent one) with loads to bank 0 on both
+                                           ports every cycle. Drained rises, or the
+                                           GetM reaches the L2, within 64 cycles.
+r2_fill_after_reset               R2-3     A request whose fill the L2 holds when
+                                           ``rst_n`` pulses. No fill is sent for it,
+                                           and the next miss of the line gets one
+                                           request, one fill and the right data.
+r2_sequential_loads               R2-4     Port 0 reads words 0 to 7 of a resident
+                                           line in successive cycles while port 1 does
+                                           the same in another bank. Every load hits
+                                           without replay.
+held_requests_full_address        mutant   32 misses, four in every bank, with the
+                                           L2's request credits held for 150 cycles,
+                                           so that requests wait in the banks. Tags
+                                           and sets hold ones and zeros in every bit.
+                                           Every line gets exactly one GetS with its
+                                           own address and every load its own data.
+load_near_queued_store            mutant   In every bank, a store to a line whose tag
+                                           differs from a resident twin's in one bit
+                                           (3, 0, 17 or 31), then eight loads of the
+                                           stored word and of the twin's word, 0 to 2
+                                           cycles after the store. Then stores to one
+                                           word of the line, of its twin and of the
+                                           line again in consecutive cycles, behind
+                                           loads that keep the bank busy, and a load
+                                           and a store of one word in the same cycle
+                                           with the queue empty. Every hit carries
+                                           the model's word.
+probe_beside_merge                mutant   In every bank, two held misses in sets 14
+                                           and 15 are filled back to back, and the M
+                                           lines already in those sets are probed 0 to
+                                           32 cycles after the release. Both fills
+                                           then hit, a line left by PrbInv misses,
+                                           and a line left S by PrbShared hits and
+                                           upgrades with GetM on a store.
+probe_before_fill                 mutant   In every bank, a PrbInv or PrbShared to a
+                                           pending line (with stored bytes in half of
+                                           them) and to an M line of its set, then the
+                                           line's fill 0 to 10 cycles after the probe,
+                                           while the probe is still open. Afterwards
+                                           each line must hit if the directory lists
+                                           it as held and miss otherwise.
+victim_after_hits                 mutant   In every bank, four lines fill an empty
+                                           set (none may be evicted), are written in
+                                           order, and the oldest is then hit three
+                                           times. A fifth line must evict exactly one
+                                           of the others, never the line hit last.
+================================  =======  ===========================================
 
 Because the testbench cannot override parameters, ``dr09_staging_credits``
 runs at the staging depth set in ``rtl/lib/l1d_config.vh`` rather than at 4.
 
+Mutant survivors
+----------------
+
+The sign-off mutant check of the previous testbench left six survivors. Each
+has a case in ``races`` written from the behaviour at the ports. The mutant
+column names the instance and the term that the check changed.
+
+==========================================  ============================  ==============
+mutant                                      case                          on the mutant
+==========================================  ============================  ==============
+``u_bank5.u_miss.spare_addr[18]``           held_requests_full_address    caught
+stuck at 0
+``u_west_hub.u_store_queue``                load_near_queued_store        not observable
+``same_cycle_load`` stuck at 1
+``u_bank4.u_store_queue.match``, bit 11     load_near_queued_store        survives
+of the entry address stuck at 0
+``u_bank5.u_pipeline.pr_hold``,             probe_beside_merge,           survives
+``m_next_set`` compare stuck at 0           probe_before_fill
+``u_bank3.u_pipeline.plru_update_valid``    victim_after_hits             caught
+load hit term stuck at 0
+``u_bank2.u_pipeline.pr_hold``,             probe_beside_merge,           survives
+``fb_slot_sets`` compare inverted           probe_before_fill
+==========================================  ============================  ==============
+
+With the spare entry's address bit stuck, a request that waited in the bank
+reached the L2 with another line's address, so one line got no GetS and its
+load returned the other line's data. Without the replacement update on load
+hits, the line hit last was chosen as the victim.
+
+The bank store queue's address bit (tag bit 3 of a queued store) stuck at 0
+was not caught. Loads of the stored word were replayed for about 12 cycles
+after the store with and without the mutant, and back-to-back stores to the
+word and to its twin were written to the right lines. The west hub appears to
+keep comparing a load with a store until the bank has written it, so a load
+never depends on the bank's own compare. What remains is a false match: a
+load of the twin's word is replayed while the store waits in the bank. The
+interface lists the replay causes, and a different word of a resident line
+is not one of them, so a load of the twin's word, sent every other cycle
+after a store to a modified line (as in ``dr11_store_then_loads``), should
+never replay. That check has not been written yet.
+
+The west hub's ``same_cycle_load`` stuck at 1 cannot be seen at the ports. The
+hub then holds every store that finds its queue empty for one cycle, not only
+one that meets a load of its word in the same cycle. Stores stay in order and
+loads of the word are still replayed until it is written, so the only effect
+is one more cycle before the store is written and before ``core_st_drained``
+rises. The interface bounds neither, and the workload gives 3.000 accesses
+per cycle with and without the mutant.
+
+The two ``pr_hold`` terms make a probe wait while a fill of its set waits in
+the fill buffer or is the next to merge. Two kinds of probe can meet such a
+fill. A probe to another line of the set was answered the same with and
+without the hold at every offset tried (``probe_beside_merge``). A probe to
+the pending line itself can only be sent before its fill, and the cache may
+then act on it as on a pending line (PrbAck ahead of the FillAck, the grant
+stands) or after the merge (the response follows the FillAck). Both leave the
+cache and the directory in agreement, and ``probe_before_fill`` accepts
+either. The L2 may not probe the line once its fill is sent. No legal
+sequence that shows the hold at the ports was found, so these two are
+treated as not observable rather than as missing tests.
+
 Results
 -------
 
-The table gives ``make bench`` on the RTL as it stood before its first
-commit, built with the flags of the sign-off command. Wall times are for one
-run on one core.
+The table gives ``make bench`` on the RTL of about 19:46 (the MBIST
+controller, the east hub and the top as modified in the working tree after
+the commit that settled the MBIST start), built with the flags of the
+sign-off command. Wall times
+are for one run on one core.
 
 =====================  =======  ======  ======================================
 run                    verdict  time    figures
@@ -336,22 +460,55 @@ run                    verdict  time    figures
 workload               pass     0.16 s  accesses_per_cycle 3.000,
                                         load_hit_latency 6,
                                         load_replays_per_cycle 0.000
-fill_burst             pass     0.03 s  fill_beats_per_cycle 1.000
-random, seed 1         pass     0.52 s
-random, seed 2         pass     0.52 s
-races                  pass     0.19 s
-reset_core             pass     0.17 s
-reset_fabric           pass     0.19 s
-mbist_one              pass     0.23 s
-mbist_all              pass     0.17 s
-registers              pass     0.13 s
-tap                    pass     0.44 s
-miss_stream            pass     0.11 s  miss_stream_beats_per_cycle 0.582
+fill_burst             pass     0.02 s  fill_beats_per_cycle 1.000
+random, seed 1         pass     0.39 s
+random, seed 2         pass     0.29 s
+races                  pass     1.52 s
+reset_core             pass     0.10 s
+reset_fabric           pass     0.14 s
+mbist_one              pass     0.20 s
+mbist_all              pass     0.73 s
+registers              pass     0.09 s
+tap                    pass     0.57 s
+miss_stream            pass     0.17 s  miss_stream_beats_per_cycle 0.566
 =====================  =======  ======  ======================================
 
-All twelve runs together took 3.2 s, and the build 5 minutes. Beyond the
-twelve, random seeds 3 to 42, ``reset_core`` seeds 2 to 16 and ``races``,
-``reset_fabric`` and ``registers`` seeds 2 to 6 also pass on this RTL.
+All twelve runs together took 4.7 s, and the build with one thread about 8 minutes. Beyond the twelve, random seeds 3 to 12 and ``reset_core`` seeds 2
+to 6 pass with the new L2 model on the RTL of 19:20, before the east hub
+edit.
+
+On the RTL of 19:20, in ``dr07_start_with_store_in_flight`` every start whose
+first store was taken up to 34 edges after Exit1-DR was refused, the result
+stayed clear and every store read back. From a lead of 34 cycles on, the ports
+had closed before the stores, which were taken after the run. The case also
+passes on the RTL of 18:45 and of 19:46.
+
+The sign-off command (``--only lock,design,bench,mutants -j 3``, output in
+``build/tb2_check``) gives these mutant results on the same testbench.
+
+==========================  ===============  ==================================
+draw                        caught           survivors
+==========================  ===============  ==================================
+all modules (30)            27 (1 proved     ``same_cycle_load`` (5), store
+                            equivalent)      queue bit 11 (6), a reset value
+                                             in ``u_miss_grant_column`` (15)
+control logic (20)          18 (2 proved     both ``pr_hold`` terms (92, 108)
+                            equivalent)
+==========================  ===============  ==================================
+
+Survivor 15 is new in this draw and comes from the top's edit at 19:45
+(bit 0 of the reset value of a request grant pipeline stage inverted). It
+has not been looked at yet. The spare address bit (2) and the replacement
+update (102) are caught by ``races``.
+
+The sign-off coverage check (``build/tb2_coverage``, run before the store pairs
+were added to ``load_near_queued_store``) gives 98.7% of lines (1,460 of
+1,479) and 96.5% of branches (780 of 808). Most of what is missed is in the
+TAP (Pause-DR, Pause-IR and Exit2, which the driver never enters, and
+Capture to Exit1 without a shift), the AHB-Lite slave's handshake timeouts
+and reset paths, and a few bank branches (a fill buffer discard, a store
+lookup with an empty mask, a default case). The check reports a failure only
+because the pending row for coverage no longer fails.
 
 The checks were seen to fail on earlier states of the RTL, which is how they
 are known to work: ``core_st_drained`` high at the edge after a store
@@ -369,6 +526,15 @@ and counter comparisons made while the L2 still sent probes. A stuck bit
 planted in a data macro under the workload, and a wrong expected macro in
 ``mbist_one``, both make the run fail.
 
+The new cases were seen to fail on their mutants: ``held_requests_full_address``
+on the stuck spare address bit (a load returned another line's data) and
+``victim_after_hits`` on the missing replacement update (the line hit last
+was the victim). The L2 model's new checks, a WbData after a request for its
+line and a link fall after a run with the cache not empty, have not yet been
+seen to fail on a bad input, because the RTL never made either.
+
 What is not checked: the counters' wrap, the exact cycles of the initial
 credits, ``dr09_staging_credits`` at a staging depth other than the built
-one, and the gate-level and mutant runs, which the sign-off command makes.
+one, the twin-word replay described under the mutant survivors, and the
+gate-level runs, which the sign-off command makes.
+

@@ -74,8 +74,6 @@ package l1d_model_pkg;
 
     // L2 directory
     own_t owner[line_addr_t];
-    bit granted_m[line_addr_t];
-    bit awaiting_wb[line_addr_t];
     bit probe_out[line_addr_t];
     int probe_kind[line_addr_t];
     request_t request[256];
@@ -108,8 +106,6 @@ package l1d_model_pkg;
         owner[line] = OWN_I;
         probe_out[line] = 0;
         unpublished[line] = 0;
-        granted_m[line] = 0;
-        awaiting_wb[line] = 0;
       end
     endfunction
 
@@ -191,8 +187,6 @@ package l1d_model_pkg;
         owner[line] = OWN_I;
         probe_out[line] = 0;
         unpublished[line] = 0;
-        granted_m[line] = 0;
-        awaiting_wb[line] = 0;
       end
       pending.delete();
       for (int i = 0; i < 256; i++) request[i].valid = 0;
@@ -243,11 +237,10 @@ package l1d_model_pkg;
         return $sformatf("second request for id %h (line %h) before FillAck of line %h",
                          id, line, request[id].line);
       end
-      // A request from a holder of an M grant means its WbData is on the way, and the fill waits for it.
-      // From an E or S holder it means a silent eviction. An open probe's response decides instead.
+      // A request for a held line means the cache dropped it, and any WbData was sent before. An S holder
+      // may still upgrade with GetM. An open probe's response decides instead.
       if (!probe_out[line]) begin
-        if (owner[line] == OWN_X && granted_m[line]) awaiting_wb[line] = 1;
-        else if (owner[line] == OWN_X) owner[line] = OWN_I;
+        if (owner[line] == OWN_X) owner[line] = OWN_I;
         if (owner[line] == OWN_S && kind == GET_S) owner[line] = OWN_I;
       end
       request[id].valid = 1;
@@ -264,7 +257,6 @@ package l1d_model_pkg;
       request[id].fill_started = 1;
       request[id].grant = grant;
       owner[request[id].line] = (grant == GRANT_S) ? OWN_S : OWN_X;
-      granted_m[request[id].line] = grant == GRANT_M;
     endfunction
 
     function void on_fill_done(int id, longint stamp);
@@ -281,12 +273,9 @@ package l1d_model_pkg;
 
     function string on_writeback(line_addr_t line, line_data_t data);
       touch(line);
+      if (find_request(line) >= 0) return $sformatf("WbData for line %h after a request for it", line);
       if (owner[line] != OWN_X) return $sformatf("WbData for line %h, which the cache does not hold in E or M", line);
-      if (find_request(line) >= 0 && !awaiting_wb[line]) return $sformatf("WbData for line %h while its own request is outstanding", line);
-      if (find_request(line) >= 0 && request[find_request(line)].fill_started) return $sformatf("WbData for line %h after its new fill", line);
       owner[line] = OWN_I;
-      granted_m[line] = 0;
-      awaiting_wb[line] = 0;
       return accept_line_data(line, data);
     endfunction
 
@@ -303,17 +292,24 @@ package l1d_model_pkg;
 
     function string on_probe_response(line_addr_t line, bit with_data, line_data_t data);
       string why;
+      int id;
       touch(line);
       if (!probe_out[line]) return $sformatf("probe response for line %h with no probe outstanding", line);
       probe_out[line] = 0;
       why = "";
+
+      // A response ahead of the FillAck of a fill already sent met the line still pending, so the grant stands
+      id = find_request(line);
+      if (id >= 0 && request[id].fill_started) begin
+        if (with_data) return $sformatf("PrbData for line %h ahead of the FillAck of its fill", line);
+        return "";
+      end
       if (with_data) begin
         if (owner[line] != OWN_X) return $sformatf("PrbData for line %h, which the cache does not hold in E or M", line);
         why = accept_line_data(line, data);
       end
       if (probe_kind[line] == PRB_INV) owner[line] = OWN_I;
       else if (owner[line] == OWN_X) owner[line] = OWN_S;
-      granted_m[line] = 0;
       return why;
     endfunction
 
@@ -346,6 +342,14 @@ package l1d_model_pkg;
           end
         end
       end
+      return "";
+    endfunction
+
+    // Name what the cache still held, or an empty string
+    function string held_state();
+      foreach (owner[line]) if (owner[line] != OWN_I) return $sformatf("line %h granted to the cache", line);
+      foreach (pending[line]) if (pending[line].size() > 0) return $sformatf("%0d stores to line %h not performed", pending[line].size(), line);
+      for (int i = 0; i < 256; i++) if (request[i].valid) return $sformatf("a request for line %h open", request[i].line);
       return "";
     endfunction
 

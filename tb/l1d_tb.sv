@@ -218,7 +218,8 @@ module l1d_tb;
     .wb_last     (l2_wb_last),
     .wb_data     (l2_wb_data),
     .wb_credit   (l2_wb_credit),
-    .link_up     (l2_link_up)
+    .link_up     (l2_link_up),
+    .core_reset_n (rst_n)
   );
 
   l1d_tb_ahb u_ahb (
@@ -287,7 +288,7 @@ module l1d_tb;
   string test = "workload";
   int seed = 1;
   logic [31:0] next_tag = 32'h0000_1000;
-  realtime watchdog_ns = 100000.0;
+  realtime watchdog_ns = 200000.0;
   longint reset_release_edge = 0;
 
   // Common steps
@@ -634,6 +635,111 @@ module l1d_tb;
     u_l2.queue_probe(line, PRB_INV);
     for (int k = 0; k < 200 && u_l2.prback_count == prbacks; k++) @(posedge clk);
     check(u_l2.prback_count == prbacks + 1, "no PrbAck for a probe during MBIST");
+  endtask
+
+  // Check the link reset of the sweep after a run
+  task automatic check_sweep_after_run();
+    longint fall_edge;
+    int waited;
+    waited = 0;
+    while (l2_link_up === 1'b1 && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (l2_link_up === 1'b1) begin
+      error("l2_link_up did not fall for the sweep after an MBIST run");
+      return;
+    end
+    fall_edge = edge_count();
+    note("link down for the sweep after the run");
+    repeat (12) @(posedge hclk);
+    ahb_expect(REG_STATUS, 32'h04, 32'h07);
+    wait_ready(SWEEP_CYCLES + 200);
+    cycles(2);
+    check(u_l2.link_rise_edge - fall_edge >= SWEEP_CYCLES - 8 && u_l2.link_rise_edge - fall_edge <= SWEEP_CYCLES + 24,
+          $sformatf("the link rose %0d cycles after it fell for the sweep after a run", u_l2.link_rise_edge - fall_edge));
+  endtask
+
+  // Empty every bank by a core reset
+  task automatic core_reset_pulse();
+    longint assert_edge;
+    settle();
+    assert_core_reset(assert_edge);
+    cycles(10);
+    release_core_reset();
+    check_link_rise();
+  endtask
+
+  // Stores and a load miss just before an MBIST start takes effect
+  task automatic dr07_start_with_store_in_flight(int avoid_bank);
+    int refusals;
+    int runs;
+    refusals = 0;
+    runs = 0;
+    note("case dr07_start_with_store_in_flight");
+    for (int variant = 0; variant < 16; variant++) begin
+      mbist_status_t status;
+      line_addr_t lines[$];
+      logic [31:0] tag;
+      int lead;
+      int stores_before;
+      longint exit_edge;
+      longint first_store_edge;
+      int ticket;
+
+      // Start from empty banks, which also clears the last result
+      core_reset_pulse();
+      tag = fresh_tag();
+      for (int k = 0; k < 7; k++) begin
+        int bank;
+        bank = (variant + k) % 8;
+        if (bank == avoid_bank) bank = (bank + 1) % 8;
+        lines.push_back(make_line(bank, (3 * variant + k) % 32, tag));
+      end
+      lead = 12 + 2 * variant;
+      stores_before = int'(u_core.count_stores);
+      first_store_edge = -1;
+
+      // Send the start and, lead cycles after Exit1-DR, six stores and a load miss
+      fork
+        mbist_start(1, 0);
+        begin
+          @(u_tap.dr_exit);
+          exit_edge = edge_count();
+          cycles(lead);
+          for (int k = 0; k < 6; k++) u_core.push_store({lines[k], 3'(k), 3'd0}, random64(), 8'hFF);
+          ticket = u_core.push_load(variant % 2, {lines[6], 3'd2, 3'd0});
+          while (u_core.count_stores == stores_before && edge_count() < exit_edge + 4000) @(posedge clk);
+          first_store_edge = edge_count();
+        end
+      join
+
+      // Wait for the controller's answer
+      for (int poll = 0; poll < 12; poll++) begin
+        mbist_read(status);
+        if (!status.running) break;
+      end
+      note($sformatf("dr07 lead %0d: first store taken %0d edges after Exit1-DR, MBIST_STAT %s",
+                     lead, first_store_edge - exit_edge, mbist_text(status)));
+      if (status.refused) begin
+        refusals++;
+        check(!status.running && !status.done && !status.fail && status.macro == 0 && status.address == 0,
+              $sformatf("dr07_start_with_store_in_flight lead %0d: a refused start changed the result to %s", lead, mbist_text(status)));
+        check(core_ready(), $sformatf("dr07_start_with_store_in_flight lead %0d: the core ports stayed closed after a refused start", lead));
+      end else begin
+        runs++;
+        check(status.done && !status.running, $sformatf("dr07_start_with_store_in_flight lead %0d: %s", lead, mbist_text(status)));
+        wait_ready(SWEEP_CYCLES + 400);
+      end
+
+      // Read every stored word and the missed line back
+      wait_ticket(ticket);
+      u_core.wait_idle();
+      read_back(lines);
+      settle();
+    end
+    note($sformatf("dr07: %0d starts refused, %0d runs", refusals, runs));
+    note("case dr07_start_with_store_in_flight done");
   endtask
 
   // Peak workload
@@ -1249,6 +1355,264 @@ module l1d_tb;
     case_end("r2_sequential_loads");
   endtask
 
+  // Requests held behind spent request credits
+  task automatic held_requests_full_address();
+    line_addr_t lines[$];
+    int tickets[$];
+    logic [31:0] tag;
+    int sets[4] = '{0, 31, 10, 21};
+    logic [31:0] flips[4] = '{32'h0, 32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA};
+    int requests;
+    case_begin("held_requests_full_address");
+    tag = fresh_tag();
+    u_l2.hold_req_credits = 1;
+    for (int k = 0; k < 4; k++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        lines.push_back(make_line(bank, sets[k], tag ^ flips[k]));
+        tickets.push_back(u_core.push_load(lines.size() % 2, {lines[$], 3'(k), 3'd0}));
+      end
+    end
+    cycles(150);
+    note($sformatf("held_requests_full_address: %0d of 32 requests out with the credits held", count_requests(lines)));
+    u_l2.hold_req_credits = 0;
+    foreach (tickets[k]) wait_ticket(tickets[k]);
+    settle();
+    requests = 0;
+    foreach (u_l2.events[k]) if (u_l2.events[k].kind == EV_GETS || u_l2.events[k].kind == EV_GETM) requests++;
+    foreach (lines[k]) begin
+      check(count_events(EV_GETS, lines[k]) == 1,
+            $sformatf("held_requests_full_address: %0d GetS for line %h", count_events(EV_GETS, lines[k]), lines[k]));
+    end
+    check(requests == 32, $sformatf("held_requests_full_address: %0d requests for 32 lines", requests));
+    foreach (lines[k]) u_l2.queue_probe(lines[k], PRB_INV);
+    case_end("held_requests_full_address");
+  endtask
+
+  function automatic int count_requests(line_addr_t lines[$]);
+    int count;
+    count = 0;
+    foreach (lines[k]) count += count_events(EV_GETS, lines[k]) + count_events(EV_GETM, lines[k]);
+    return count;
+  endfunction
+
+  // Loads of a stored word and of its tag twin
+  task automatic load_near_queued_store();
+    int bits[4] = '{3, 0, 17, 31};
+    case_begin("load_near_queued_store");
+    for (int bank = 0; bank < 8; bank++) begin
+      line_addr_t stored[4];
+      line_addr_t twin[4];
+      logic [31:0] tag;
+      tag = fresh_tag() << 8;
+      for (int k = 0; k < 4; k++) begin
+        stored[k] = make_line(bank, 24 + k, tag | (32'h1 << bits[k]));
+        twin[k] = make_line(bank, 24 + k, tag & ~(32'h1 << bits[k]));
+        void'(u_core.push_load(0, {stored[k], 3'd0, 3'd0}));
+        void'(u_core.push_load(1, {twin[k], 3'd0, 3'd0}));
+      end
+      u_core.wait_idle();
+
+      // Store, then load the same word every cycle and the twin's word after
+      for (int k = 0; k < 4; k++) begin
+        for (int spacing = 0; spacing < 3; spacing++) begin
+          logic [45:0] address;
+          address = {stored[k], 3'(spacing + 1), 3'd0};
+          u_core.push_store(address, random64(), spacing == 2 ? 8'h0F : 8'hFF);
+          cycles(spacing);
+          for (int n = 0; n < 8; n++) begin
+            void'(u_core.push_load(0, address));
+            void'(u_core.push_load(1, {twin[k], 3'(spacing + 1), 3'd0}));
+          end
+          u_core.wait_idle();
+        end
+      end
+
+      // Store to a word and to its twin's word back to back, behind loads that keep the bank busy
+      for (int k = 0; k < 4; k++) begin
+        for (int order = 0; order < 2; order++) begin
+          line_addr_t first;
+          line_addr_t second;
+          first = order == 0 ? stored[k] : twin[k];
+          second = order == 0 ? twin[k] : stored[k];
+          for (int n = 0; n < 12; n++) void'(u_core.push_load(0, {stored[(k + 1) % 4], 3'(n % 8), 3'd0}));
+          cycles(2);
+          u_core.push_store({first, 3'd4, 3'd0}, random64(), 8'hFF);
+          u_core.push_store({second, 3'd4, 3'd0}, random64(), 8'h3C);
+          u_core.push_store({first, 3'd4, 3'd0}, random64(), 8'hC0);
+          u_core.wait_idle();
+          void'(u_core.push_load(0, {stored[k], 3'd4, 3'd0}));
+          void'(u_core.push_load(1, {twin[k], 3'd4, 3'd0}));
+          u_core.wait_idle();
+        end
+      end
+
+      // Store and load of one word in the same cycle, queue empty
+      for (int k = 0; k < 4; k++) begin
+        logic [45:0] address;
+        address = {stored[k], 3'd6, 3'd0};
+        cycles(4);
+        u_core.push_store(address, random64(), 8'hFF);
+        void'(u_core.push_load(k % 2, address));
+        u_core.wait_idle();
+      end
+      for (int k = 0; k < 4; k++) begin
+        u_l2.queue_probe(stored[k], PRB_INV);
+        u_l2.queue_probe(twin[k], PRB_INV);
+      end
+      settle();
+    end
+    case_end("load_near_queued_store");
+  endtask
+
+  // Probe every held line of one set
+  task automatic empty_set(int bank, int set);
+    foreach (model.owner[line]) begin
+      if (model.owner[line] != OWN_I && int'(line[2:0]) == bank && int'(line[7:3]) == set) u_l2.queue_probe(line, PRB_INV);
+    end
+    settle();
+  endtask
+
+  // Probes to other lines of sets whose fills are waiting or merging
+  task automatic probe_beside_merge();
+    int held;
+    held = 0;
+    case_begin("probe_beside_merge");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = 0; offset < 36; offset += 4) begin
+        line_addr_t resident[2];
+        line_addr_t missing[2];
+        logic [31:0] tag;
+        int sets[2];
+        int kind;
+        int tickets[2];
+        longint gets_before[2];
+        tag = fresh_tag();
+        sets[0] = 14;
+        sets[1] = 15;
+        kind = (offset / 4) % 2 == 0 ? PRB_INV : PRB_SHARED;
+        for (int k = 0; k < 2; k++) begin
+          resident[k] = make_line(bank, sets[k], tag);
+          missing[k] = make_line(bank, sets[k], tag + 32'h4000);
+          make_resident(resident[k], 1);
+        end
+
+        // Hold two fills, release them back to back, probe after offset cycles
+        u_l2.fill_hold = 1;
+        tickets[0] = u_core.push_load(0, {missing[0], 3'd1, 3'd0});
+        tickets[1] = u_core.push_load(1, {missing[1], 3'd2, 3'd0});
+        wait_requests(2);
+        cycles(4);
+        u_l2.fill_delay_min = 0;
+        u_l2.fill_delay_max = 0;
+        u_l2.fill_hold = 0;
+        cycles(offset);
+        u_l2.queue_probe(resident[offset % 2], kind);
+        u_l2.queue_probe(resident[1 - offset % 2], kind);
+        wait_ticket(tickets[0]);
+        wait_ticket(tickets[1]);
+        settle();
+        u_l2.fill_delay_min = 2;
+        u_l2.fill_delay_max = 6;
+
+        // Check the lines' states through the core
+        for (int k = 0; k < 2; k++) gets_before[k] = count_events(EV_GETS, resident[k]) + count_events(EV_GETM, resident[k]);
+        for (int k = 0; k < 2; k++) begin
+          word_t data;
+          load_word(k, {missing[k], 3'd3, 3'd0}, data, LF_HIT);
+          load_word(k, {resident[k], 3'd7, 3'd0}, data, kind == PRB_INV ? LF_MISS : LF_HIT);
+          if (kind == PRB_SHARED) begin
+            store_word({resident[k], 3'd4, 3'd0}, random64(), 8'hFF);
+            load_word(k, {resident[k], 3'd4, 3'd0}, data);
+            settle();
+            check(count_events(EV_GETM, resident[k]) > 0,
+                  $sformatf("probe_beside_merge bank %0d offset %0d: a store to a line left S by PrbShared sent no GetM", bank, offset));
+          end
+        end
+        empty_set(bank, sets[0]);
+        empty_set(bank, sets[1]);
+      end
+    end
+    case_end("probe_beside_merge");
+  endtask
+
+  // Probe to a pending line, then its fill while the probe is open
+  task automatic probe_before_fill();
+    case_begin("probe_before_fill");
+    u_l2.fill_beside_probe = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = 0; offset < 12; offset += 2) begin
+        line_addr_t line;
+        line_addr_t neighbour;
+        int kind;
+        int ticket;
+        longint probes_before;
+        word_t data;
+        line = make_line(bank, 16, fresh_tag());
+        neighbour = make_line(bank, 16, fresh_tag());
+        kind = (offset / 2) % 2 == 0 ? PRB_INV : PRB_SHARED;
+        make_resident(neighbour, 1);
+
+        // Hold the fill, probe the pending line, release the fill offset cycles after the probe
+        u_l2.fill_hold = 1;
+        ticket = u_core.push_load(bank % 2, {line, 3'd0, 3'd0});
+        wait_requests(1);
+        if (offset % 4 == 2) store_word({line, 3'd5, 3'd0}, random64(), 8'hF0);
+        cycles(4);
+        probes_before = u_l2.probes_delivered;
+        u_l2.queue_probe(line, kind);
+        u_l2.queue_probe(neighbour, kind);
+        for (int waited = 0; waited < 500 && u_l2.probes_delivered == probes_before; waited++) @(posedge clk);
+        cycles(offset);
+        u_l2.fill_delay_min = 0;
+        u_l2.fill_delay_max = 0;
+        u_l2.fill_hold = 0;
+        wait_ticket(ticket);
+        settle();
+        u_l2.fill_delay_min = 2;
+        u_l2.fill_delay_max = 6;
+
+        // The cache must agree with the directory
+        load_word(0, {line, 3'd5, 3'd0}, data, model.owner[line] == OWN_I ? LF_MISS : LF_HIT);
+        load_word(1, {neighbour, 3'd6, 3'd0}, data, model.owner[neighbour] == OWN_I ? LF_MISS : LF_HIT);
+        empty_set(bank, 16);
+      end
+    end
+    u_l2.fill_beside_probe = 0;
+    case_end("probe_before_fill");
+  endtask
+
+  // Replacement after hits
+  task automatic victim_after_hits();
+    case_begin("victim_after_hits");
+    for (int bank = 0; bank < 8; bank++) begin
+      line_addr_t lines[5];
+      logic [31:0] tag;
+      int victims;
+      word_t data;
+      tag = fresh_tag();
+      empty_set(bank, 27);
+      for (int k = 0; k < 5; k++) lines[k] = make_line(bank, 27, tag + 32'(k) * 32'h100);
+
+      // Fill four ways, which must all stay, then write them in order
+      for (int k = 0; k < 4; k++) load_word(k % 2, {lines[k], 3'd0, 3'd0}, data, LF_MISS);
+      for (int k = 0; k < 4; k++) load_word(k % 2, {lines[k], 3'd1, 3'd0}, data, LF_HIT);
+      for (int k = 0; k < 4; k++) store_word({lines[k], 3'd2, 3'd0}, random64(), 8'hFF);
+      for (int k = 0; k < 4; k++) load_word(k % 2, {lines[k], 3'd2, 3'd0}, data, LF_HIT);
+
+      // Hit the oldest line last, then miss in the set
+      for (int n = 0; n < 3; n++) load_word(0, {lines[0], 3'(n + 3), 3'd0}, data, LF_HIT);
+      load_word(1, {lines[4], 3'd0, 3'd0}, data, LF_MISS);
+      settle();
+      victims = 0;
+      for (int k = 0; k < 4; k++) victims += count_events(EV_WBDATA, lines[k]);
+      check(victims == 1, $sformatf("victim_after_hits bank %0d: %0d WbData for one miss into a full set", bank, victims));
+      check(count_events(EV_WBDATA, lines[0]) == 0, $sformatf("victim_after_hits bank %0d: the line hit last was the victim", bank));
+      load_word(0, {lines[0], 3'd6, 3'd0}, data, LF_HIT);
+      empty_set(bank, 27);
+    end
+    case_end("victim_after_hits");
+  endtask
+
   task automatic test_races();
     dr01_byte_stores_one_word();
     dr01_store_before_fill();
@@ -1263,6 +1627,11 @@ module l1d_tb;
     r2_victim_probe();
     r2_polling_store();
     r2_sequential_loads();
+    held_requests_full_address();
+    load_near_queued_store();
+    probe_beside_merge();
+    probe_before_fill();
+    victim_after_hits();
     final_flush();
   endtask
 
@@ -1324,7 +1693,7 @@ module l1d_tb;
       cycles(20);
       release_core_reset();
       cycles(60);
-      ahb_expect(REG_STATUS, 32'h04, 32'h05);
+      ahb_expect(REG_STATUS, 32'h04, 32'h07);
       ahb_expect_error(REG_LOADS, 0);
       while (core_ld0_ready !== 1'b1) @(posedge clk);
       ready_edge = edge_count();
@@ -1469,7 +1838,10 @@ module l1d_tb;
     mbist_start(0, fault_macro);
     check_during_mbist();
     ahb_expect(REG_STATUS, 32'h08, 32'h08);
-    mbist_wait(status);
+    fork
+      mbist_wait(status);
+      check_sweep_after_run();
+    join
     note($sformatf("MBIST_STAT: %s", mbist_text(status)));
     check(status.done && status.fail && !status.refused && status.macro == fault_macro && status.address == fault_address,
           $sformatf("MBIST on macro %0d reported %s", fault_macro, mbist_text(status)));
@@ -1515,7 +1887,10 @@ module l1d_tb;
     note($sformatf("MBIST on all 80 macros, a stuck bit planted in macro %0d at address %0d", fault_macro, fault_address));
     mbist_start(1, 0);
     check_during_mbist();
-    mbist_wait(status);
+    fork
+      mbist_wait(status);
+      check_sweep_after_run();
+    join
     note($sformatf("MBIST_STAT: %s", mbist_text(status)));
     check(status.done && status.fail && !status.refused && status.macro == fault_macro && status.address == fault_address,
           $sformatf("MBIST on all macros reported %s", mbist_text(status)));
@@ -1544,6 +1919,8 @@ module l1d_tb;
     check(core_ready(), "the core ports dropped after a refused MBIST start");
     foreach (lines[k]) void'(u_core.push_load(k % 2, {lines[k], 3'(k % 8), 3'd0}, LF_HIT));
     u_core.wait_idle();
+
+    dr07_start_with_store_in_flight(fault_macro / 10);
 
     build_pool_avoiding(fault_macro / 10);
     l2_random(1);

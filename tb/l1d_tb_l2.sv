@@ -34,7 +34,8 @@ module l1d_tb_l2
   input  logic [255:0] wb_data,
   output logic         wb_credit,
 
-  input  logic         link_up
+  input  logic         link_up,
+  input  logic         core_reset_n
 );
 
   localparam int PROBE_CREDITS = 4;
@@ -79,6 +80,7 @@ module l1d_tb_l2
   longint req_credit_due[$];
   longint wb_credit_due[$];
   bit hold_wb_credits = 0;
+  bit hold_req_credits = 0;
   bit req_credit_sent = 0;
   bit wb_credit_sent = 0;
 
@@ -93,6 +95,7 @@ module l1d_tb_l2
   bit grant_s_line[line_addr_t];
   bit held_lines[line_addr_t];
   bit fill_by_bank = 0;
+  bit fill_beside_probe = 0;
   int last_fill_bank = 0;
   int current_fill = -1;
   int current_grant = 0;
@@ -227,8 +230,7 @@ module l1d_tb_l2
       id = fill_jobs[k].id;
       bank = id >> 5;
       if (fill_jobs[k].ready_edge > now || !fill_banks[bank]) continue;
-      if (model.probe_out[model.request[id].line] || model.awaiting_wb[model.request[id].line] ||
-          held_lines.exists(model.request[id].line)) continue;
+      if ((model.probe_out[model.request[id].line] && !fill_beside_probe) || held_lines.exists(model.request[id].line)) continue;
       rank = fill_by_bank ? ((bank - last_fill_bank - 1 + 8) % 8) * 4096 + k : k;
       if (rank < best_rank) begin
         best_rank = rank;
@@ -246,7 +248,13 @@ module l1d_tb_l2
     return chance(grant_s_percent) ? GRANT_S : GRANT_E;
   endfunction
 
+  // A link reset without rst_n follows an MBIST run, which may only start with every bank empty
   function automatic void link_down();
+    if (core_reset_n === 1'b1) begin
+      string held;
+      held = model.held_state();
+      if (held != "") error($sformatf("the link fell after an MBIST run with %s, which the run has lost", held));
+    end
     model.reset_core();
     fill_jobs.delete();
     probe_queue.delete();
@@ -418,7 +426,7 @@ module l1d_tb_l2
       end
 
       // Return credits
-      drive_req_credit = pulse_due(req_credit_due, now);
+      if (!hold_req_credits) drive_req_credit = pulse_due(req_credit_due, now);
       if (!hold_wb_credits) drive_wb_credit = pulse_due(wb_credit_due, now);
     end
     req_credit_sent = drive_req_credit;

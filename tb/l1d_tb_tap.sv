@@ -27,6 +27,9 @@ module l1d_tb_tap
     end
   end
 
+  // Exit1-DR reached, one tck before Update-DR
+  event dr_exit;
+
   task automatic stop_clock();
     running = 0;
     wait (tck == 1'b0);
@@ -84,6 +87,7 @@ module l1d_tb_tap
       step(i == length - 1, data_in[i], out_bit);
       data_out[i] = out_bit;
     end
+    -> dr_exit;
     steps(1'b1, 1);
     steps(1'b0, 1);
   endtask
