@@ -135,6 +135,36 @@ threads pinned to 4 cores) and 197 s (the early sign-off on the synthesized
 netlist, 6 cores), while other jobs shared the machine. Floorplan, placement,
 timing, DEF and route check took 12.5, 78.2, 2.9, 2.5 and 19.2 s on 6 threads.
 
+Per-column grants
+-----------------
+
+The route of ``top-wires`` named three paths of the RTL: the writeback
+collection (-232 ps), whose grant left the east hub and gated the chain in the
+same cycle, the fill trunk (-185 ps), whose bus started behind a 2:1 mux, and
+the miss requests (-124 ps), which met in an 8:1 mux at the hub. The RTL now
+keeps a copy of the writeback and miss grant registers at each column, decided
+a cycle ahead from registers only, collects misses over two OR chains kept
+as written, and drives every fill bus bit from a flip-flop. The bank was
+placed again with its scan tree tied to the supplies (``supply-d12``) and its
+views written anew before this run (``top-grants``, ``make l1d_bank_abstract
+l1d_top_timing l1d_top_def l1d_top_check l1d_top_route_check``).
+
+====================================  ============  ============
+figure (func, SS)                     top-wires     top-grants
+====================================  ============  ============
+setup WNS at placement                +54.1 ps      +56.0 ps
+hold at placement (SS)                +21.7 ps      +21.5 ps
+setup WNS after global route          -232.2 ps     -163.6 ps
+failing ends after global route       671           387
+placed instances, the top's own       57,343        57,057
+placed instances in all               214,967       211,953
+====================================  ============  ============
+
+The worst routed path is now the column grant register of column 1 into the
+east hub's writeback stage register (-163.6 ps), because that register is not
+yet placed by its column. Placing the grant copies by their columns is the
+next step for this path.
+
 Not checked
 -----------
 

@@ -30,6 +30,7 @@ top-chains   same, chain nets kept                                     +45.3    
 top-syncs    same, synchronizer borders kept                           +41.4     0         +19.0  not kept  n/a  not kept
 top-gap      same, hub regions 10 um from the banks                    +63.6     0         +21.2  not kept  n/a  7,001
 top-wires    same, wires estimated by the routed layer mix             +54.1     0         +21.7  0.0942    n/a  6,230
+top-grants   same, per-column grant copies, fill output register      +56.0     0         +21.5  0.0935    n/a  not kept
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
