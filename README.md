@@ -15,7 +15,7 @@ in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `@FIGURES_COMMIT@`; the run that made each is named.
+Figures come from commit `cea7477`, and the run that made each is named.
 
 | target | required | measured | run |
 |---|---|---|---|
