@@ -386,21 +386,23 @@ about 2,600 ``clk`` cycles, and the sweep after it 256 more.
 
 A start is refused, and MBIST_STAT reports refused, unless every bank has had
 no line allocated and no miss outstanding since its last sweep, the link is
-up, and no run is in progress. A start with bit 1 clear and a macro number of 80 or more enables no macro: it
-steps through the addresses and ends with no fault. A refused start leaves the last run's result
-(done, fail, macro, address) as it was and does not disturb a run in progress.
-The next accepted start clears refused. The TAP's request crosses into the core domain, so the core ports close
-within 10 ``clk`` cycles of Update-DR, and MBIST takes the macros 8 cycles
-after that.
+up, and no run is in progress. A start with bit 1 clear and a macro number of
+80 or more enables no macro: it steps through the addresses and ends with no
+fault. A refused start leaves the last run's result (done, fail, macro,
+address) as it was and does not disturb a run in progress. The next accepted
+start clears refused.
 
-When a start is accepted the core ports close first. MBIST takes the macros
-only once no store is buffered and every bank is still empty some cycles
-later; otherwise the start is refused. While MBIST runs, the core ports are
-not ready, the cache answers every probe with PrbAck, and ``l2_link_up``
-stays high. When the run ends every bank sweeps again (256 cycles), so the
-contents are empty. ``l2_link_up`` is low during that sweep, as after a
-reset, and the cache issues its initial credits again when it rises and the result stays in
-MBIST_STAT and MBIST_RESULT until the next start or a core-domain reset.
+When a start is accepted the core ports close first. The TAP's request
+crosses into the core domain, so the ports close within 10 ``clk`` cycles of
+Update-DR. Eight cycles later MBIST takes the macros, but only if no store is
+buffered and every bank is still empty; otherwise the start is refused.
+
+While MBIST runs, the core ports are not ready, the cache answers every probe
+with PrbAck, and ``l2_link_up`` stays high. When the run ends every bank
+sweeps again (256 cycles), so the contents are empty. ``l2_link_up`` is low
+during that sweep, as after a reset, and the cache issues its initial credits
+again when it rises. The result stays in MBIST_STAT and MBIST_RESULT until the
+next start or a core-domain reset.
 
 Resets
 ------
