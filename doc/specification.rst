@@ -529,6 +529,15 @@ The CI floorplan check holds the placed bank to 53.5% to 54.5%. If trial
 synthesis moves the count, recompute the height with the formula and keep the
 width.
 
+Trial synthesis replaced the planning figures. With clock gates inferred on
+every register group of 16 bits or more, the bank places 17,307, 18,454 and
+19,703 instances at staging depths 8, 10 and 12, so ``STAGING_DEPTH`` is 12,
+the depth nearest the planned 24,000. Its placed cells and taps take
+3,218.7 um2, which sets the die at 121.176 x 106.92 um (core 119.016 x
+104.76 um, 388 rows) for 53.9% utilization. The width is kept at 121.176 um,
+a multiple of the top's 0.432 um placement grid, so only the height follows
+the count. The counts are recorded in the runs folder's synthesis record.
+
 Bank arrangement
 ~~~~~~~~~~~~~~~~
 
@@ -579,6 +588,11 @@ columns and a 12 um spine between the rows::
 That is 2.01 to 1 and 0.191 mm2. The bank pitch is 132.96 um across and
 112.44 um between the rows. The farthest bank register lies about 480 um from
 the west hub's registers.
+
+With the built bank (121.176 x 106.92 um) the placed top is 617.328 x
+313.47 um, 1.97 to 1, with 10.152 um column channels, an 11.88 um spine, a
+39.96 um north margin and a 45.63 um south margin that holds the 5.4 um south
+strip. The top floorplan page derives each of these figures.
 
 The core ports are on the west edge at mid height by the spine, the L2 ports
 on the east edge at mid height, and the AHB-Lite, TAP and test ports on the
@@ -716,8 +730,37 @@ Bank port budgets
 The bank's port budgets are derived from the top's pipeline. Each bank input
 arrives from a top register and each output goes to one, across at most about
 480 um of wire, so a bank port gets the register's clock-to-output and that
-wire's delay, and the rest of the cycle belongs to the bank. The figures are
-added here when the bank's constraints are written.
+wire's delay, and the rest of the cycle belongs to the bank. The bank budgets
+page derives the split: every bank input may arrive 600 ps and every output
+must leave 640 ps before the edge, counted from the mean clock arrival at the
+bank's registers, which leaves the bank 541 ps for an input and 501 ps for an
+output after the 35 ps of uncertainty.
+
+Protocol models
+---------------
+
+The message model and the pipeline model (``make model``) pass, and the
+protocol models page gives their contents, sizes and run times. Their
+counterexamples settled these rules, which the sections above follow:
+
+- A probe to a line whose WbData has not been sent waits for it, so the
+  PrbAck follows the data (the victim hazard).
+- The L2 must wait for the FillAck before it probes a line that it has
+  filled (rule 4), and after a link reset it must drop every request it had
+  accepted.
+- A store write makes any miss in B2 or B3 whose victim is that line replay,
+  so the eviction never sends data older than the store (rule 10).
+- A store write forwards its word into younger stores of the same word in B2
+  or B3, so no older byte is written back over a newer one (rule 10).
+- The final tag and miss-record write of a merge counts as a request in B3
+  for the set interlock, so no load answers miss after its wake (rule 9).
+
+The message model lets the L2 probe a requester that it lists as owner. The
+cache also never sends a request for a line before the WbData of its earlier
+eviction, so an L2 that takes the channels in arrival order is served too.
+The pipeline model runs in three cut-down configurations and checks store
+order with two stores only, so three stores around a merge rest on the
+testbench case ``dr04_three_stores_around_merge``.
 
 Sign-off
 --------
