@@ -731,9 +731,9 @@ The bank's port budgets are derived from the top's pipeline. Each bank input
 arrives from a top register and each output goes to one, across at most about
 480 um of wire, so a bank port gets the register's clock-to-output and that
 wire's delay, and the rest of the cycle belongs to the bank. The bank budgets
-page derives the split: every bank input may arrive 600 ps and every output
-must leave 640 ps before the edge, counted from the mean clock arrival at the
-bank's registers, which leaves the bank 541 ps for an input and 501 ps for an
+page derives the split: every bank input may arrive up to 600 ps after the
+clock edge, and every output must leave at least 640 ps before the next one,
+both counted from the mean clock arrival at the bank's registers, which leaves the bank 541 ps for an input and 501 ps for an
 output after the 35 ps of uncertainty.
 
 Protocol models
