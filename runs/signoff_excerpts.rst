@@ -39,12 +39,19 @@ Early sign-off of the placed bank and of the top's synthesized netlist::
     PASS  sdc          31 of 31 items passed, 109 s
     figures: timed_endpoints=33843 exceptions=13 excepted_endpoints=38264 max_delays_ns=31.176
 
-Layout checks on the placed databases, outside CI (``--only placement,macros,grid``)::
+Layout checks on the placed databases, outside CI (``--only placement,macros,grid``
+and ``--only placement,grid``), after the scan cells were tied to the supplies::
 
-    l1d_bank: PASS placement 4 of 4, PASS macros 15 of 15, PASS grid 7 of 7
-    l1d_top:  PASS placement 4 of 4, PASS grid 7 of 7
+    l1d_bank: PASS  placement    4 of 4 items passed, 6 s
+              FAIL  grid         7 of 8 items passed, 24 s
+                      fail pending/*: nothing fails under the pending row l1d_bank:grid: remove the row
+              FAIL  macros       15 of 16 items passed, 26 s
+                      fail pending/*: nothing fails under the pending row l1d_bank:macros: remove the row
+    l1d_top:  PASS  placement    4 of 4 items passed, 19 s
+              FAIL  grid         7 of 8 items passed, 300 s
+                      fail pending/*: nothing fails under the pending row l1d_top:grid: remove the row
 
 The top's excepted endpoints are the core-domain registers behind the reset
 synchronizer's test-mode path, which the bound on ``rst_n`` covers with
-hold dropped. The layout checks counted the rows of the pending list as
-failures to remove, and those rows are gone.
+hold dropped. The only failures of the layout checks were pending rows under
+which nothing failed, and those rows are removed.
