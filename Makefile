@@ -18,10 +18,10 @@ help:
 	@echo "make model         the protocol models"
 	@echo "make l1d_bank_place, l1d_top_place   each level through placement"
 
-# Bench, design and lock at both levels, mutants at the top
+# Bench, coverage, design and lock at both levels, mutants at the top
 ci-function:
-	signoff run signoff/l1d_bank.toml --only lock,design,bench --out $(CI_OUT)/bank_function
-	signoff run signoff/l1d_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top_function
+	signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage --out $(CI_OUT)/bank_function
+	signoff run signoff/l1d_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
 
 # The bank through placement, its floorplan check, equivalence and views for the top
 ci-bank:
