@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/l1d_bank.mk
 include flow/l1d_top.mk
 include tb/tb.mk
+include flow/signoff.mk
+-include flow/gate_sim.mk
 -include model/murphi/model.mk
 
 CI_OUT := build/ci
@@ -28,6 +30,7 @@ ci-bank:
 	$(MAKE) --no-print-directory l1d_bank_def
 	$(MAKE) --no-print-directory l1d_bank_check
 	$(MAKE) --no-print-directory l1d_bank_check_bad
+	$(MAKE) --no-print-directory signoff_targets_bad
 	$(MAKE) --no-print-directory l1d_bank_equivalence
 	$(MAKE) --no-print-directory l1d_bank_abstract
 

@@ -1,0 +1,182 @@
+Sign-off flow
+=============
+
+The cache is signed off as two levels. The bank ``l1d_bank`` is signed off
+once, and the top ``l1d_top`` is signed off with its eight bank instances
+read as that bank's abstract. The sign-off command judges each level on its
+own, so three kinds of result are measured outside it: timing across the
+hierarchy with every bank instance flat, the targets of the specification
+that the command does not measure, and the gate-level simulations of the
+final netlists. ``make signoff`` runs all of them after rebuilding both
+levels to GDS.
+
+Running it
+----------
+
+Run it from the repository root, outside CI, once nothing else is using most
+of the machine::
+
+    make signoff NUM_CORES=4
+
+It takes these steps in order. The two layout steps must pass, since every
+later step reads their results. The later steps all run even when one of them
+fails, and the last line names every step that failed.
+
+===================  ==========================================================
+step                 what runs
+===================  ==========================================================
+bank layout          ``l1d_bank_final``, ``l1d_bank_final_def`` and
+                     ``l1d_bank_abstract``: the bank to GDS, the DEF and
+                     netlist that sign-off reads, and the abstract from the
+                     routed bank (``SIGNOFF_BANK_LAYOUT``)
+top layout           ``l1d_top_gds`` and ``l1d_top_bumps``: the top to its
+                     merged GDS, and the bump feed points
+                     (``SIGNOFF_TOP_LAYOUT``)
+``signoff_bank``     ``signoff run signoff/l1d_bank.toml`` into
+                     ``build/signoff_bank``
+``signoff_top``      ``signoff run signoff/l1d_top.toml`` into
+                     ``build/signoff_top``
+``flat_timing``      flat timing of the top with the eight banks, every mode,
+                     setup at SS and hold at SS and FF
+``signoff_targets``  ``scripts/check_targets.py`` on both levels
+gate simulations     ``gate_scan_bank``, ``gate_scan_top`` and
+                     ``gate_reset_top`` (``SIGNOFF_GATE_SIMS``)
+===================  ==========================================================
+
+Each step is also a make target of its own. The bank must be signed off
+before the top, because the top's ``levels`` check reads the bank's verdict.
+The top's configuration must therefore name the bank's report
+(``build/signoff_bank/report.json``) in its ``[[macro]]`` entry. A whole
+sign-off run of the top needs most of the machine's memory, so start it only
+when no other large job is running. ``SIGNOFF_JOBS`` (default 4) sets the
+cores that each sign-off run uses, and ``SIGNOFF_STEPS`` lists the steps
+that follow the layouts.
+
+Flat timing
+-----------
+
+``flow/flat_timing.tcl`` reads the kit's libraries of one corner, the bank's
+and the top's final netlists (``layout/final.v`` of each sign-off run), links
+``l1d_top``, and reads the top's parasitics and then the bank's once for each
+instance under its path (``read_spef -path u_bankN``). The parasitics are
+those that each sign-off run extracted (``parasitics/SS.spef`` and
+``parasitics/FF.spef``). The mode's SDC is read from the repository root as
+sign-off reads it, with the clock tree counted as built, and the clocks are
+propagated. The SRAMs inside the banks get the same 10% derate as in the
+bank's own constraints, because their Liberty is a typical view only.
+
+Each mode and corner runs in a session of its own, six sessions in all. Setup
+is judged at SS, and hold at SS and at FF, in the modes ``func``, ``shift``
+and ``mbist``. The sequential libraries are read from copies in
+``build/flat_timing/liberty``, in which the condition on the clock gates'
+falling arc is removed. With that condition, a timer can leave every register
+behind a clock gate untimed in shift mode, where the gate's SE is held at 1.
+
+=============================  =================================================
+file in ``build/flat_timing``  contents
+=============================  =================================================
+``MODE_CORNER.txt``            one line per check: WNS, TNS, failing ends, and
+                               the WNS of register-to-register paths alone
+``MODE_CORNER.rpt``            the inputs, the parasitic annotation, the 20
+                               worst paths of each path group for each check,
+                               and slew, capacitance and fanout violations
+``summary.txt``                every summary line
+=============================  =================================================
+
+The target fails on any negative slack. Port paths form the groups
+``inputs`` and ``outputs``. Note that the constraints set port delays from the
+mean clock arrival at the registers, and in the flat design that mean
+includes every bank register, while the top's own sign-off counts only the
+top's registers. A port path can therefore read differently here than in the
+top's run. The register-path WNS on each summary line leaves the ports out.
+
+The make variables ``FLAT_BANK_NETLIST``, ``FLAT_TOP_NETLIST``,
+``FLAT_BANK_SPEF_ss``, ``FLAT_BANK_SPEF_ff``, ``FLAT_TOP_SPEF_ss`` and
+``FLAT_TOP_SPEF_ff`` name other inputs, for example netlists and estimated
+parasitics written from earlier stages. A layout without a clock tree needs
+``FLAT_CLOCK=ideal``, because the latency of an unbuffered clock net means
+nothing. Figures from such inputs are estimates and must be recorded as such.
+
+Target checks
+-------------
+
+``scripts/check_targets.py`` reads each level's final DEF
+(``layout/final.def``), its ``report.json``, its IR drop files
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), the level's limits file
+and, for the bank, the flow settings and the kit's LEF files. It prints one
+line per target with the figure, the bound and PASS or FAIL, and exits with 1
+when a target fails or when any input is missing or cannot be read. Run it on
+one level as::
+
+    python3 scripts/check_targets.py bank --signoff build/signoff_bank \
+        --limits signoff/l1d_bank.limits.toml --liberty TT.lib --config flow/l1d_bank/config.mk
+
+``make signoff_targets`` runs it on both levels and keeps the output in
+``build/targets``.
+
+==========================  =====================================  ==========================================
+target                      figure                                 bound
+==========================  =====================================  ==========================================
+bank utilization            cells, taps and macros over the core   53.5 to 54.5%
+                            (``CORE_AREA``), fill and decap left
+                            out
+bank pin sides              spine ports (``ld0_*``, ``ld1_*``,      every pin on its edge
+                            ``wake_*``, ``clk``, ``rst_n``) on the
+                            south edge, the other ports on the
+                            north edge
+bank SLVT share             SLVT cells over standard cells,         at most 25%
+                            fill, decap and taps left out
+bank placed instances       sign-off's ``placed_cells``             at most 48,000
+top aspect                  die width over height                  1.8 to 2.2
+top channels                gap between neighbouring banks in a     more than 0 and at most 12 um
+                            row
+top spine                   gap between the two rows of banks       more than 0 and at most 12 um
+top north margin            core top to the north row               at least 39.5 um
+top south margin            south row to the core bottom            at least 44.9 um
+top pin sides               ``core_*`` and ``clk`` west, ``l2_*``   every pin on its edge
+                            east, the AHB-Lite, TAP, reset, scan
+                            and test pins and ``hclk`` south
+top SLVT share              as for the bank, the top's own cells    at most 25%
+SLVT share in all           the top's cells and eight banks         at most 25%
+top placed instances        sign-off's ``placed_cells`` of the      at most 32,000
+                            top's own cells
+placed instances in all     the top's and eight banks'              187,200 to 228,800
+                            ``placed_cells``
+IR drop per rail            worst drop of a cell or macro in        bank 0.8%, top 1.6% (the limits files)
+                            ``ir/NET.voltage.csv``, over the
+                            supply of the power corner
+IR drop of both levels      the bank's and the top's drop on one    at most 2.4%
+                            rail, added
+==========================  =====================================  ==========================================
+
+The margins are the widths that the top floorplan derives for the buses of
+each row (39.5 um), and the south strip's 5.4 um below the south row. The
+instance counts leave out fill, decap and taps, as the planning figures do.
+The specification plans about 208,000 instances without stating a
+tolerance, and the check allows 10% either way. The drop of each rail is
+computed again from the voltage file and must agree with the figure in the
+report, to within 0.01 points plus 1% of the figure. The supply is the ``nom_voltage`` of
+the power corner's Liberty, which is the typical corner unless
+``SIGNOFF_POWER_CORNER`` says otherwise. The 2.4% for both levels is the
+requirement's 3% at 1.25 times the peak workload.
+
+Bad cases
+---------
+
+``make signoff_targets_bad`` runs the check on three cases in ``tests/cases``
+and passes only if each fails on every target that its
+``expected_failures`` lists:
+
+=========================  ===================================================
+case                       contents
+=========================  ===================================================
+``targets_bad_bank``       a nearly empty bank with a spine port on the L2
+                           edge, 40% SLVT, 50,000 placed instances, 1.2% drop
+                           on VDD and no VSS voltage file
+``targets_bad_top``        a top at 2.5 to 1 with a 14.5 um channel, a 13 um
+                           spine, a 35 um north margin, a core port on the
+                           south edge, 50% SLVT, 40,000 instances, 2% drop on
+                           VDD and a VSS drop that its report understates,
+                           over the bad bank
+``targets_bad_missing``    a sign-off folder with no layout
+=========================  ===================================================
