@@ -30,8 +30,12 @@ tb/tb.mk               build and run targets
 The clocks are ``clk`` at the period given by ``+period_ns`` (1.176 ns),
 ``hclk`` at 2.5 ns and ``tck`` at 20 ns, with unrelated phases. ``rst_n`` is
 asserted and released at a random point inside a ``clk`` cycle, ``hresetn``
-is released 0.1 ns after an ``hclk`` edge, and ``trst_n`` is pulsed with
-``tck`` stopped. The core and L2 models drive from clocked processes. The
+is released 0.1 ns after an ``hclk`` edge, and ``trst_n`` is held low over
+two ``tck`` cycles at power-up and pulsed with ``tck`` stopped in the TAP
+case. The power-up hold matters because a flop whose asynchronous reset is
+already low at time zero sees no reset edge in simulation, and from some
+random start states the TAP then kept a start request from before reset,
+which the MBIST controller refused. The core and L2 models drive from clocked processes. The
 AHB-Lite master and ``hresetn`` change 0.1 ns after the edge, because
 Verilator can run a task resumed by an edge before the design's processes of
 that edge, which would then sample its new values. The TAP driver changes

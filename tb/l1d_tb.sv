@@ -557,6 +557,10 @@ module l1d_tb;
     @(posedge hclk);
     #0.1;
     hresetn = 1;
+
+    // Hold trst_n over two tck cycles. A flop that powers up with its
+    // asynchronous reset already low sees no reset edge, only a clock edge.
+    repeat (2) @(negedge tck);
     #5.3;
     trst_n = 1;
     release_core_reset();

@@ -30,7 +30,7 @@ module fakeram7_256x32 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
     fault_value = 0;
     own_path = $sformatf("%m");
     if ($value$plusargs("mbist_fault=%s", fault_path)) begin
-      if (path_ends_with(own_path, fault_path)) begin
+      if (path_matches(own_path, fault_path)) begin
         void'($value$plusargs("mbist_fault_addr=%d", fault_addr));
         void'($value$plusargs("mbist_fault_bit=%d", fault_bit));
         void'($value$plusargs("mbist_fault_value=%d", fault_value));
@@ -40,16 +40,48 @@ module fakeram7_256x32 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
     end
   end
 
-  // Match only at a hierarchy boundary
-  function automatic bit path_ends_with(input string path, input string suffix);
+  // Split a path into instance names
+  function automatic void split_path(input string path, output string names[$]);
+    string name;
+    names = {};
+    name = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "." || path[i] == "/") begin
+        names.push_back(name);
+        name = "";
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        name = {name, path.substr(i, i)};
+      end
+    end
+    names.push_back(name);
+  endfunction
+
+  // Match the plusarg against the tail of the path, name by name. A netlist
+  // escapes a flattened name (\u_data2.u_macro ) and the gate-level flattener
+  // prefixes it (u_u_data2), so escapes are dropped and a name may carry a
+  // prefix that ends in an underscore.
+  function automatic bit path_matches(input string path, input string wanted);
+    string path_names[$];
+    string wanted_names[$];
+    string name;
+    string tail;
     int start;
-    path_ends_with = 1'b0;
-    if (suffix.len() == 0 || suffix.len() > path.len())
+    split_path(path, path_names);
+    split_path(wanted, wanted_names);
+    if (wanted.len() == 0 || wanted_names.size() > path_names.size())
       return 1'b0;
-    start = path.len() - suffix.len();
-    if (path.substr(start, path.len() - 1) != suffix)
-      return 1'b0;
-    path_ends_with = (start == 0) || (path.substr(start - 1, start - 1) == ".");
+    for (int k = 1; k <= wanted_names.size(); k++) begin
+      name = path_names[path_names.size() - k];
+      tail = wanted_names[wanted_names.size() - k];
+      if (tail.len() == 0 || tail.len() > name.len())
+        return 1'b0;
+      start = name.len() - tail.len();
+      if (name.substr(start, name.len() - 1) != tail)
+        return 1'b0;
+      if (start > 0 && name[start - 1] != "_")
+        return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic [BITS-1:0] apply_fault(input [BITS-1:0] word, input [ADDR_WIDTH-1:0] addr);
