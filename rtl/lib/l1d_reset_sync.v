@@ -21,7 +21,10 @@ module l1d_reset_sync (
     end
   end
 
-  // Hand the reset to the tester in scan test
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // Hand the reset to the tester in scan test. An OR, not a multiplexer:
+  // synthesis maps a multiplexer with its consensus term, which leaves
+  // rst_n a path to every register with test_mode held at 0. Both are equal,
+  // because a low rst_n_in has already cleared second_stage.
+  assign rst_n_out = second_stage | (test_mode & rst_n_in);
 
 endmodule
