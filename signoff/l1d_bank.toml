@@ -3,7 +3,8 @@ design = "designs/l1d_bank.json"
 
 [files]
 synth = "build/l1d_bank/synth/l1d_bank.v"
-def = "build/l1d_bank/l1d_bank_placed.def"
+def = "build/l1d_bank/l1d_bank_final.def"
+gds = "build/l1d_bank/l1d_bank_final.gds"
 
 # Modes
 [[mode]]
@@ -39,6 +40,12 @@ model = ["tb/macros/fakeram_32x46.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
+
+# Ports
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no synchronizer or test multiplexer of its own; test_mode stays in the port list so that the bank has the specification's test interface"
 
 # Scan
 [[inserted]]

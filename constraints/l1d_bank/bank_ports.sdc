@@ -1,10 +1,6 @@
 # l1d_bank port budgets
 
-# Drivers and loads
-# The abstract's session sets bank_abstract to leave the driver out, since the timing view would add its delay to every arc
-if {![info exists ::bank_abstract]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+# Loads
 set_load 5 [all_outputs]
 
 # Budgets outside the bank, from the top's registers

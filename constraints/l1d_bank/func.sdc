@@ -9,4 +9,5 @@ set_case_analysis 0 [get_ports scan_en]
 # Give the macros to the core logic, since MBIST is a mode of its own
 set_case_analysis 0 [get_ports mbist_mode]
 
+source [file join [file dirname [info script]] bank_drivers.sdc]
 source [file join [file dirname [info script]] bank_ports.sdc]

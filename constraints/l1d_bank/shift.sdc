@@ -7,4 +7,5 @@ source [file join [file dirname [info script]] bank_clock.sdc]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+source [file join [file dirname [info script]] bank_drivers.sdc]
 source [file join [file dirname [info script]] bank_ports.sdc]

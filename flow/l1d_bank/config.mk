@@ -48,10 +48,12 @@ export BANK_SCAN_CHAINS = 4
 
 # Clock tree and repair, margins in ps as the libraries count time
 export HOLD_SLACK_MARGIN = 15
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/post_cts.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/pre_grt.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6

@@ -16,6 +16,9 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
-# Join the M5 straps to the SRAMs' M4 supply pins where they cross
+# Strap the SRAMs on M5 every 1.08 um and join them to the M4 supply pins and the M6 straps above, because each
+# SRAM draws up to 4 mA and the core straps alone left 14.8 mV of drop at the tags
 define_pdn_grid -name srams -macro -default -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -4,6 +4,52 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] scan_procs.tcl]
 
+# Place a new buffer at the centre of its loads and hang them on its output
+proc add_buffer {block master name input loads} {
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set x 0
+    set y 0
+    foreach load $loads {
+        set box [[$load getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $load disconnect
+        $load connect $net
+    }
+    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return [$inst findITerm A]
+}
+
+# Put a buffer between a scan port and its chain, beside the port, because every port that switches needs one
+proc add_port_buffer {block master name port} {
+    set core [$block getCoreArea]
+    set pin [$port getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set outer [$port getNet]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$inst findITerm A] connect $outer
+        [$inst findITerm Y] connect $net
+    } else {
+        $port disconnect
+        $port connect $net
+        [$inst findITerm A] connect $outer
+        [$inst findITerm Y] connect $net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set chain_count $::env(BANK_SCAN_CHAINS)
 set first_stages [expr {[info exists ::env(BANK_SYNC_FIRST)] ? $::env(BANK_SYNC_FIRST) : {}}]
 set core [$block getCoreArea]
@@ -52,6 +98,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Stitch each chain from scan_in to scan_out, QN into the next SI, so that every chain inverts at each stage
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [port_net $block "scan_in\[$chain\]"]
@@ -69,12 +116,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
+
+        # Rename the tie net that synthesis named after the port and shares with other constant loads, so that
+        # the netlist does not read it as the port's own net
+        if {[$old getName] eq [$port getName]} {
+            $old rename "scan_out_tie_$chain"
+        }
         set driver [net_driver $old]
         if {$driver ne ""} {
             drop_unread $driver
         }
     }
     $port connect $net
+    add_port_buffer $block $port_master "scan_in_buffer_$chain" [$block findBTerm "scan_in\[$chain\]"]
+    add_port_buffer $block $port_master "scan_out_buffer_$chain" $port
     puts "scan: chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
     puts $report "chain $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
@@ -108,26 +163,6 @@ foreach tile [array names tile_sinks] {
 }
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set leaf_fanout 24
-
-# Place a new buffer at the centre of its loads and hang them on its output
-proc add_buffer {block master name input loads} {
-    set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
-    set x 0
-    set y 0
-    foreach load $loads {
-        set box [[$load getInst] getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        $load disconnect
-        $load connect $net
-    }
-    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    return [$inst findITerm A]
-}
 
 set band_inputs {}
 set leaf_count 0

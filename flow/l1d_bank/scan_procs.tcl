@@ -1,4 +1,4 @@
-# Scan helpers
+# Scan procedures
 
 # Return the net of a port, making one if synthesis left the port unconnected
 proc port_net {block name} {
