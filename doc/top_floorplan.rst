@@ -161,6 +161,20 @@ south strip   x 51.08 to 566.25,              579           between the hubs, th
               y 1.08 to 6.48                                5.4 um of the south margin
 ============  ==============================  ============  =============================
 
+Each column's copies of the east hub's writeback and miss grants
+(``gen_column[k].u_wb_grant_column`` and ``u_miss_grant_column``) are fenced
+by their banks, because they gate their column's chains where the banks are.
+Left free, the placer pulled them halfway back to the next-grant logic in the
+hub, and the grant crossed the die again in the cycle that collects the chain.
+Bit 0 of a copy serves the north bank and bit 1 the south bank, and the copies
+of one column and row share a fence: a strip two rows (0.54 um) deep, 1.08 um
+beyond the bank's L2 edge, as long as the bank plus half a channel on each
+side. Within it the placer weighs the grant's way in from the hub against its
+way out to the chain. Smaller fences (5 x 2.16 um) at the bank pins of each
+channel left the next-grant path into column 1 at -112.7 ps on the global
+routes, against -61.3 ps in the strips. The fences are made with the bank
+placement (``flow/l1d_top/place_banks.tcl``).
+
 The hub regions fill a quarter of their area at the floorplan, which leaves
 room for the repair buffers and for the hubs' own wiring. Each hub region
 stays 10 um away from its bank column (``L1D_HUB_GAP``). A region that abuts
@@ -204,6 +218,42 @@ the first bump row lies 9.5 um above the lower edge of a north bank and
 Every bank therefore sees its own pattern of feed points, and the bank grid
 must meet its share of the drop under all eight.
 
+Bumps and feed points
+---------------------
+
+Each bump is modelled as a 16 um square pad centred on its grid point. The
+pad covers both M9 straps of the pair beneath it and is joined to the one of
+its own net, so every bump feeds one strap over a 16 um length. Sign-off
+takes five feed points on that strap, 3.2 um apart and centred in the pad,
+which gives 180 points on each net. The drop is read from these points and
+not from the whole length of every strap, which would show almost none.
+
+``scripts/bump_sources.py`` reads the routed DEF, finds the strap of the
+right net under every pad, stops if one is missing, and writes the points to
+``signoff/l1d_top_bumps.toml``, which ``signoff/l1d_top.toml`` includes. Run it
+again (``make -f flow/l1d_top.mk l1d_top_bumps``) whenever the grid or the die
+changes.
+
+Clock tree and routing
+----------------------
+
+The clock enters at the west edge by the spine and reaches the top's own
+registers at 504 to 560 ps at SS (284 to 332 ps at FF). Each bank's ``clk``
+pin is a sink whose view states the tree inside the bank (157 to 259 ps at SS),
+and the tree builder clocks the pin earlier by that much, so that the bank's
+registers line up with the top's. Under an ideal clock the placer does the
+same from the view, so the layout constraints need no latency on the bank
+pins.
+
+The layout reads ``constraints/l1d_top/flow.sdc``, which leaves ``scan_en`` and
+``test_mode`` free, so that both nets are buffered and the shift paths get hold
+repair. The constraints are read again after the tree, before global routing
+and after detailed routing, because the copies that the flow saves between
+stages lose the derates. Signals are routed on M2 to M7, the clock on M4 to
+M7, and M8 and M9 carry only the grid. Timing is repaired at SS and FF after
+the tree, on the global routes and once more on the extracted detailed
+routes.
+
 Building
 --------
 
@@ -225,7 +275,23 @@ target                     result
 ``l1d_top_image``          ``l1d_top_placed.png``
 ``l1d_top_check``          the floorplan check below on the placed DEF
 ``l1d_top_check_bad``      the same check on ``tests/cases/l1d_top_bad``, which must fail
+``l1d_top_cts``            clock tree, then setup and hold repair at SS and FF
+``l1d_top_grt``            global route with repair on the routes, and antenna repair
+``l1d_top_route``          detailed route on M2 to M7, antenna repair and filler cells
+``l1d_top_final``          ``6_final.def``, netlist, parasitics and the final report
+``l1d_top_gds``            ``6_final.gds``, the top with the bank's GDS merged in
+``l1d_top_routed_timing``  ``reports/grt_func_*.txt`` and ``final_func_*.txt``, each corner in
+                           a session of its own
+``l1d_top_routed_image``   ``doc/images/l1d_top_routed.png``
+``l1d_top_bumps``          ``signoff/l1d_top_bumps.toml``, the bump feed points
 =========================  ===============================================================
+
+Give the thread count on make's command line, as in ``NUM_CORES=4``; the flow
+uses 4 otherwise. A trial can build in a folder of its own, as in
+``L1D_TOP_BUILD=build/l1d_top_trial``, and leave ``build/l1d_top``, which the
+sign-off configuration reads, as it is. The routed views of the bank must be in
+``build/l1d_bank/abstract`` (its ``clk`` pin a few fF, not the placed bank's
+1.25 pF), and its GDS at ``L1D_BANK_GDS``.
 
 Timing at placement estimates signal wires with the layer mix that global
 routing gives the top's long nets (``flow/l1d_top/wire_rc.tcl``). The route

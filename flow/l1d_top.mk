@@ -2,12 +2,15 @@
 
 include tools/l1d_top.mk
 
-L1D_TOP_BUILD := build/l1d_top
-L1D_TOP_THREADS := 4
+# Build folder, which a trial can move, as in L1D_TOP_BUILD=build/l1d_top_trial
+L1D_TOP_BUILD ?= build/l1d_top
+# Threads as pinned on make's command line (NUM_CORES=N), else 4
+L1D_TOP_THREADS := $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),4)
 PYTHON ?= python3
 L1D_BANK_VIEWS ?= build/l1d_bank/abstract
 L1D_BANK_LEF = $(L1D_BANK_VIEWS)/l1d_bank.lef
 L1D_BANK_LIB = $(L1D_BANK_VIEWS)/l1d_bank_ss.lib
+L1D_BANK_GDS ?= $(abspath build/l1d_bank/orfs/results/asap7/l1d_bank/base/6_final.gds)
 
 # Kit views at the slow corner
 L1D_TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -20,7 +23,7 @@ L1D_TOP_LEFS := $(L1D_TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 L1D_TOP_RTL = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/l1d_*.v))
 L1D_TOP_SDC = $(sort $(wildcard constraints/l1d_top/*.sdc))
 L1D_TOP_FLOORPLAN_SCRIPTS = flow/l1d_top/config.mk flow/l1d_top/place_banks.tcl flow/l1d_top/floorplan.tcl \
-	flow/l1d_top/pins.tcl flow/l1d_top/pdn.tcl
+	flow/l1d_top/pins.tcl flow/l1d_top/pdn.tcl tools/l1d_top.mk
 L1D_TOP_PLACE_SCRIPTS = flow/l1d_top/config.mk flow/l1d_top/scan_stitch.tcl flow/l1d_top/repair.tcl \
 	flow/l1d_top/wire_rc.tcl
 
@@ -37,10 +40,13 @@ L1D_TOP_PLACED := $(L1D_TOP_RESULTS)/3_6_place_repair_timing.odb
 L1D_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/l1d_top/config.mk) WORK_HOME=$(L1D_TOP_WORK) \
 	NUM_CORES=$(L1D_TOP_THREADS) L1D_BANK_VIEWS=$(L1D_BANK_VIEWS) L1D_TOP_NETLIST=$(L1D_TOP_NETLIST) \
+	L1D_BANK_GDS=$(L1D_BANK_GDS) L1D_TOP_TOOL_TCL='$(L1D_TOP_TOOL_TCL)' \
+	L1D_TOP_ROUTED_TOOL_TCL='$(L1D_TOP_ROUTED_TOOL_TCL)' CTS_ARGS='$(L1D_TOP_CTS_ARGS)' \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*'
 
 .PHONY: l1d_top_synth l1d_top_floorplan l1d_top_place l1d_top_timing l1d_top_route_check l1d_top_def l1d_top_image \
-	l1d_top_check l1d_top_check_bad l1d_top_force
+	l1d_top_check l1d_top_check_bad l1d_top_force l1d_top_cts l1d_top_grt l1d_top_route l1d_top_final l1d_top_gds \
+	l1d_top_routed_timing l1d_top_routed_image l1d_top_bumps
 
 l1d_top_force:
 
@@ -58,13 +64,14 @@ l1d_top_synth: $(L1D_TOP_NETLIST)
 
 # Floorplan: outline, banks, pin regions, taps and the grid
 $(L1D_TOP_BUILD)/stamps/floorplan: l1d_top_force | $(L1D_TOP_NETLIST)
-	@$(call l1d_top_stamp,$(L1D_TOP_NETLIST) $(L1D_TOP_SDC) $(L1D_TOP_FLOORPLAN_SCRIPTS) $(L1D_BANK_LEF) $(L1D_BANK_LIB),)
+	@$(call l1d_top_stamp,$(L1D_TOP_NETLIST) $(L1D_TOP_SDC) $(L1D_TOP_FLOORPLAN_SCRIPTS) $(L1D_BANK_LEF) $(L1D_BANK_LIB) \
+		$(L1D_BANK_VIEWS)/l1d_bank_ff.lib,)
 
 $(L1D_TOP_RESULTS)/2_floorplan.odb: $(L1D_TOP_BUILD)/stamps/floorplan
 	@echo "l1d_top: floorplan"
 	mkdir -p $(L1D_TOP_RESULTS)
 	cp $(L1D_TOP_NETLIST) $(L1D_TOP_RESULTS)/1_2_yosys.v
-	cp constraints/l1d_top/func.sdc $(L1D_TOP_RESULTS)/1_2_yosys.sdc
+	cp constraints/l1d_top/flow.sdc $(L1D_TOP_RESULTS)/1_2_yosys.sdc
 	$(L1D_TOP_ORFS) do-1_synth do-floorplan > $(L1D_TOP_BUILD)/floorplan.log 2>&1 \
 		|| { tail -30 $(L1D_TOP_BUILD)/floorplan.log; exit 1; }
 
@@ -139,3 +146,110 @@ $(L1D_TOP_BUILD)/l1d_top_placed.png: $(L1D_TOP_BUILD)/stamps/image
 		> $(L1D_TOP_BUILD)/image.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/image.log; exit 1; }
 
 l1d_top_image: $(L1D_TOP_BUILD)/l1d_top_placed.png
+
+# Stages after placement, each from the saved database of the one before
+L1D_TOP_ROUTING_SETTINGS = flow/l1d_top/config.mk flow/l1d_top/routing.mk
+L1D_TOP_CTS := $(L1D_TOP_RESULTS)/4_cts.odb
+L1D_TOP_GRT := $(L1D_TOP_RESULTS)/5_1_grt.odb
+L1D_TOP_ROUTED := $(L1D_TOP_RESULTS)/5_route.odb
+L1D_TOP_FINAL_DEF := $(L1D_TOP_RESULTS)/6_final.def
+L1D_TOP_GDS := $(L1D_TOP_RESULTS)/6_final.gds
+
+# Clock tree from the repaired placement, then setup and hold repair at SS and FF
+$(L1D_TOP_BUILD)/stamps/cts: l1d_top_force | $(L1D_TOP_PLACED)
+	@$(call l1d_top_stamp,$(L1D_TOP_PLACED) $(L1D_TOP_ROUTING_SETTINGS) flow/l1d_top/post_cts.tcl $(L1D_TOP_SDC) \
+		tools/l1d_top.mk,)
+
+$(L1D_TOP_CTS): $(L1D_TOP_BUILD)/stamps/cts
+	@echo "l1d_top: clock tree, log in $(L1D_TOP_BUILD)/cts.log"
+	cp $(L1D_TOP_PLACED) $(L1D_TOP_RESULTS)/3_place.odb
+	$(L1D_TOP_ORFS) do-cts > $(L1D_TOP_BUILD)/cts.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/cts.log; exit 1; }
+
+l1d_top_cts: $(L1D_TOP_CTS)
+
+# Global route with repair on the routes, and antenna repair
+$(L1D_TOP_BUILD)/stamps/grt: l1d_top_force | $(L1D_TOP_CTS)
+	@$(call l1d_top_stamp,$(L1D_TOP_CTS) $(L1D_TOP_RESULTS)/4_cts.sdc $(L1D_TOP_ROUTING_SETTINGS) flow/l1d_top/pre_grt.tcl,)
+
+$(L1D_TOP_GRT): $(L1D_TOP_BUILD)/stamps/grt
+	@echo "l1d_top: global route, log in $(L1D_TOP_BUILD)/grt.log"
+	$(L1D_TOP_ORFS) do-5_1_grt > $(L1D_TOP_BUILD)/grt.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/grt.log; exit 1; }
+
+l1d_top_grt: $(L1D_TOP_GRT)
+
+# Detailed route up to M7, antenna repair and filler cells
+$(L1D_TOP_BUILD)/stamps/route: l1d_top_force | $(L1D_TOP_GRT)
+	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/5_1_grt.sdc $(L1D_TOP_ROUTING_SETTINGS) \
+		flow/l1d_top/post_route.tcl tools/l1d_top.mk,)
+
+$(L1D_TOP_ROUTED): $(L1D_TOP_BUILD)/stamps/route
+	@echo "l1d_top: detailed route, log in $(L1D_TOP_BUILD)/route.log"
+	$(L1D_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(L1D_TOP_BUILD)/route.log 2>&1 \
+		|| { tail -30 $(L1D_TOP_BUILD)/route.log; exit 1; }
+	@grep -h "Number of violations" $(L1D_TOP_BUILD)/orfs/logs/asap7/l1d_top/base/5_2_route.log | tail -1
+
+l1d_top_route: $(L1D_TOP_ROUTED)
+
+# Final database, DEF, netlist, parasitics and report
+$(L1D_TOP_BUILD)/stamps/final: l1d_top_force | $(L1D_TOP_ROUTED)
+	@$(call l1d_top_stamp,$(L1D_TOP_ROUTED) $(L1D_TOP_RESULTS)/5_route.sdc $(L1D_TOP_ROUTING_SETTINGS) flow/l1d_top/wire_rc.tcl,)
+
+$(L1D_TOP_FINAL_DEF): $(L1D_TOP_BUILD)/stamps/final
+	@echo "l1d_top: final report, log in $(L1D_TOP_BUILD)/final.log"
+	$(L1D_TOP_ORFS) do-finish > $(L1D_TOP_BUILD)/final.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/final.log; exit 1; }
+
+l1d_top_final: $(L1D_TOP_FINAL_DEF)
+
+# GDS of the top with the bank's own GDS merged in
+$(L1D_TOP_BUILD)/stamps/gds: l1d_top_force | $(L1D_TOP_FINAL_DEF)
+	@test -f $(L1D_BANK_GDS) || { echo "no bank GDS at $(L1D_BANK_GDS)"; exit 1; }
+	@$(call l1d_top_stamp,$(L1D_TOP_FINAL_DEF) $(L1D_BANK_GDS),)
+
+$(L1D_TOP_GDS): $(L1D_TOP_BUILD)/stamps/gds
+	@echo "l1d_top: GDS, log in $(L1D_TOP_BUILD)/gds.log"
+	$(L1D_TOP_ORFS) do-gds > $(L1D_TOP_BUILD)/gds.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/gds.log; exit 1; }
+
+l1d_top_gds: $(L1D_TOP_GDS)
+
+# Setup and hold at SS and at FF, each corner in a session of its own, on the global routes and on the extracted
+# final layout
+L1D_TOP_ROUTED_REPORTS := $(foreach stage,grt final,$(foreach corner,slow fast,$(L1D_TOP_BUILD)/reports/$(stage)_func_$(corner).txt))
+
+$(L1D_TOP_BUILD)/stamps/routed_timing: l1d_top_force | $(L1D_TOP_FINAL_DEF)
+	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/6_final.odb $(L1D_TOP_SDC) flow/l1d_top/report_stage.tcl,)
+
+$(L1D_TOP_BUILD)/reports/grt_func_%.txt: $(L1D_TOP_BUILD)/stamps/routed_timing
+	@mkdir -p $(@D) $(L1D_TOP_BUILD)/logs
+	L1D_TOP_STAGE=5_1_grt L1D_TOP_CORNER=$* L1D_TOP_REPORT=$(abspath $@) $(L1D_TOP_ORFS) run \
+		RUN_SCRIPT=$(abspath flow/l1d_top/report_stage.tcl) > $(L1D_TOP_BUILD)/logs/grt_timing_$*.log 2>&1 \
+		|| { tail -30 $(L1D_TOP_BUILD)/logs/grt_timing_$*.log; exit 1; }
+
+$(L1D_TOP_BUILD)/reports/final_func_%.txt: $(L1D_TOP_BUILD)/stamps/routed_timing
+	@mkdir -p $(@D) $(L1D_TOP_BUILD)/logs
+	L1D_TOP_STAGE=6_final L1D_TOP_CORNER=$* L1D_TOP_REPORT=$(abspath $@) $(L1D_TOP_ORFS) run \
+		RUN_SCRIPT=$(abspath flow/l1d_top/report_stage.tcl) > $(L1D_TOP_BUILD)/logs/final_timing_$*.log 2>&1 \
+		|| { tail -30 $(L1D_TOP_BUILD)/logs/final_timing_$*.log; exit 1; }
+
+l1d_top_routed_timing: $(L1D_TOP_ROUTED_REPORTS)
+	@for report in $^; do echo "$$report"; sed -n '2,7p' $$report; done
+
+# Picture of the routed top
+$(L1D_TOP_BUILD)/stamps/routed_image: l1d_top_force | $(L1D_TOP_FINAL_DEF)
+	@$(call l1d_top_stamp,$(L1D_TOP_FINAL_DEF) flow/l1d_top/save_image.tcl,)
+
+$(L1D_TOP_BUILD)/l1d_top_routed.png: $(L1D_TOP_BUILD)/stamps/routed_image
+	@echo "l1d_top: routed picture"
+	QT_QPA_PLATFORM=offscreen L1D_TOP_DEF=$(L1D_TOP_FINAL_DEF) L1D_TOP_IMAGE=$(abspath $@) \
+		$(L1D_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/l1d_top/save_image.tcl) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+		> $(L1D_TOP_BUILD)/routed_image.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/routed_image.log; exit 1; }
+
+doc/images/l1d_top_routed.png: $(L1D_TOP_BUILD)/l1d_top_routed.png
+	cp $< $@
+
+l1d_top_routed_image: doc/images/l1d_top_routed.png
+
+# Bump feed points for sign-off's power sources, from the routed grid
+signoff/l1d_top_bumps.toml: $(L1D_TOP_FINAL_DEF) scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $< $@
+
+l1d_top_bumps: signoff/l1d_top_bumps.toml

@@ -1,9 +1,13 @@
-include = "signoff/l1d_top.limits.toml"
+# The bump feed points are written by scripts/bump_sources.py from the routed DEF (make -f flow/l1d_top.mk l1d_top_bumps)
+include = ["signoff/l1d_top.limits.toml", "signoff/l1d_top_bumps.toml"]
 design = "design.json"
+# Every tool of a whole run gets three times its time-out, for the merged layout of all eight banks
+patience = 3
 
 [files]
 synth = "build/l1d_top/synth/l1d_top.v"
-def = "build/l1d_top/l1d_top_placed.def"
+def = "build/l1d_top/orfs/results/asap7/l1d_top/base/6_final.def"
+gds = "build/l1d_top/orfs/results/asap7/l1d_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +29,8 @@ sdc = ["constraints/l1d_top/mbist.sdc"]
 name = "l1d_bank"
 lef = "build/l1d_bank/abstract/l1d_bank.lef"
 lib = { slow = "build/l1d_bank/abstract/l1d_bank_ss.lib", typical = "build/l1d_bank/abstract/l1d_bank_tt.lib", fast = "build/l1d_bank/abstract/l1d_bank_ff.lib" }
-# gds = bank GDS once routed
+gds = "build/l1d_bank/orfs/results/asap7/l1d_bank/base/6_final.gds"
+report = "build/signoff_bank/report.json"
 
 # Scan flops are swapped in after the floorplan and stitched after the first global placement
 # (flow/l1d_top/floorplan.tcl, scan_stitch.tcl): chains 32 to 35 hold the top's clk and hclk flops,
@@ -42,6 +47,52 @@ scheme = "reset"
 from = ["rst_n", "trst_n"]
 reason = "asserted without a clock, released through l1d_reset_sync (u_core_reset_sync on clk; u_south.u_tap_reset_sync on tck and u_south.u_start_reset_sync on clk)"
 modes = ["func", "mbist"]
+
+# Crossings between clk, hclk and tck inside the south strip
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_south.u_ahb.access_request", "u_south.u_mbist.done", "u_south.u_mbist.fail", "u_south.u_mbist.refused", "u_south.u_mbist.running", "u_south.u_mbist.status_request", "u_south.u_regs.drained_q", "u_south.u_regs.link_up_q", "u_south.u_regs.sweeping_q", "u_south.u_regs.u_access_receive.ack", "u_south.u_tap.start_request", "u_south.u_tap.status_ack"]
+reason = "single-bit levels and handshake toggles, each into a two-stage l1d_sync of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the synchronized core reset, read as STATUS bit 1 through a two-stage l1d_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_south.u_mbist.status_hold"]
+to = ["u_south.u_tap.status_mirror"]
+reason = "status snapshot held while status_request toggles; the TAP loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_south.u_ahb.access_index", "u_south.u_ahb.access_write", "u_south.u_ahb.access_write_bit"]
+to = ["u_south.u_regs.u_access_receive.data_out"]
+reason = "register access held while access_request is high; taken after the synchronized request has been high for three samples"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_south.u_tap.start_command"]
+to = ["u_south.u_mbist.u_start_receive.data_out"]
+reason = "MBIST command held while start_request is high; taken after the synchronized request has been high for three samples"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_south.u_regs.access_response"]
+to = ["u_south.u_ahb.ahb_hrdata"]
+reason = "read data held while the acknowledge is high; loaded into HRDATA after the synchronized acknowledge has settled"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latch added by the scan stitching where chain 35 passes from hclk to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "core_ld0_addr[0]", "core_ld0_addr[1]", "core_ld0_addr[2]", "core_ld1_addr[0]", "core_ld1_addr[1]", "core_ld1_addr[2]", "core_st_addr[0]", "core_st_addr[1]", "core_st_addr[2]"]
+reason = "AHB-Lite: only NONSEQ and SEQ matter (HTRANS[1]) and CONTROL has one writable bit; core accesses are 64-bit words, so the byte offset is not used"
 
 # Drivers and loads of every port, as the SDC sets them
 [[timing.port]]

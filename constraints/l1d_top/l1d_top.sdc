@@ -13,8 +13,11 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold test_mode and scan_en at the value of the mode being timed, because scan muxes and clock-gate test enables
-# would otherwise give every register a second, untimeable data source
-set_case_analysis $scan_value [get_ports {test_mode scan_en}]
+# would otherwise give every register a second, untimeable data source. The layout leaves both free, so that
+# repair sees the shift paths' hold as well as the functional paths, and buffers both nets.
+if {$scan_value ne "free"} {
+  set_case_analysis $scan_value [get_ports {test_mode scan_en}]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -9,8 +9,9 @@ export L1D_TOP_NETLIST ?= build/l1d_top/synth/l1d_top.v
 export L1D_BANK_VIEWS ?= build/l1d_bank/abstract
 export VERILOG_FILES = $(L1D_TOP_NETLIST)
 export SYNTH_NETLIST_FILES = $(L1D_TOP_NETLIST)
-export SDC_FILE = constraints/l1d_top/func.sdc
+export SDC_FILE = constraints/l1d_top/flow.sdc
 export L1D_TOP_SDC = $(abspath constraints/l1d_top/func.sdc)
+export L1D_TOP_FLOW_SDC = $(abspath constraints/l1d_top/flow.sdc)
 
 # Libraries
 export CORNER = WC
@@ -18,6 +19,11 @@ export ASAP7_USE_VT = RVT LVT
 export L1D_BANK_LEF = $(L1D_BANK_VIEWS)/l1d_bank.lef
 export ADDITIONAL_LEFS = $(L1D_BANK_LEF)
 export ADDITIONAL_LIBS = $(L1D_BANK_VIEWS)/l1d_bank_ss.lib
+
+# Repair at SS and FF, each with the bank's own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(L1D_BANK_VIEWS)/l1d_bank_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(L1D_BANK_VIEWS)/l1d_bank_ff.lib
 
 # Outline
 # The core holds two rows of four banks, the spine between them, the hubs at the west and east ends and the
@@ -70,3 +76,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/l1d_top/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/l1d_top/repair.tcl
+
+# Clock tree, routing and finishing
+include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk

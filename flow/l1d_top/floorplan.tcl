@@ -3,6 +3,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Apply the layout tool's own settings, which tools/l1d_top.mk holds
+if {[info exists ::env(L1D_TOP_TOOL_TCL)]} {
+  foreach command $::env(L1D_TOP_TOOL_TCL) {
+    puts "tool setting: $command"
+    eval $command
+  }
+}
+
 # Swap scan flops in
 # Every rising-edge flop of clk and hclk becomes a scan flop of the same drive. The TAP stays off the chains
 # because it controls test mode, and the reset synchronizers have no scan twin.

@@ -54,3 +54,39 @@ foreach inst $banks {
 
 puts [format "column channel %.3f um, spine %.3f um" [expr {$column_pitch - $bank_width}] \
   [expr {$north_y - $south_y - $bank_height}]]
+
+# Fence the grant copies of each column and row along the bank's L2 edge
+# A column's copies of the east hub's grant registers gate that column's chains, so they must sit at the column.
+# Left free, the placer pulls them towards the next-grant logic in the hub, and the grant then crosses the die
+# again in the cycle that collects the chain. Within the strip the placer weighs the grant's way in from the hub
+# against its way out to the chain. The strip is two rows deep because other cells stay out of it.
+set channel [expr {$column_pitch - $bank_width}]
+set fence_depth 0.54
+set fence_gap 1.08
+set fences {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^gen_column\[(\d)\]\.u_(wb|miss)_grant_column\.stage_q\[(\d)\]} $name -> column kind row]} {
+    continue
+  }
+  set fence "column${column}_[expr {$row ? "south" : "north"}]"
+  if {![dict exists $fences $fence]} {
+    set bank [$block findInst "u_bank[expr {$column + 4 * $row}]"]
+    set bank_box [$bank getBBox]
+    set x0 [expr {[$bank_box xMin] / double($dbu) - $channel / 2.0}]
+    set x1 [expr {[$bank_box xMax] / double($dbu) + $channel / 2.0}]
+    if {[$bank getOrient] eq "R0"} {
+      set y0 [expr {[$bank_box yMax] / double($dbu) + $fence_gap}]
+    } else {
+      set y0 [expr {[$bank_box yMin] / double($dbu) - $fence_gap - $fence_depth}]
+    }
+    set region [odb::dbRegion_create $block $fence]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round(($y0 + $fence_depth) * $dbu)}]
+    $region setRegionType INCLUSIVE
+    dict set fences $fence [odb::dbGroup_create $region ${fence}_cells]
+    puts [format "fence %s: %.2f to %.2f, y %.2f" $fence $x0 $x1 $y0]
+  }
+  [dict get $fences $fence] addInst $inst
+}
+puts "grant copies fenced in [dict size $fences] strips"

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
-read_sdc $::env(L1D_TOP_SDC)
+read_sdc $::env(L1D_TOP_FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -1,0 +1,17 @@
+# l1d_top clock tree and routing settings
+
+# Clock tree
+# Port budgets follow the tree, so the constraints are read again once it is built, and timing is repaired
+# from there on both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/l1d_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = flow/l1d_top/pre_grt.tcl
+export POST_DETAIL_ROUTE_TCL = flow/l1d_top/post_route.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = flow/l1d_top/wire_rc.tcl
+export ADDITIONAL_GDS = $(L1D_BANK_GDS)
