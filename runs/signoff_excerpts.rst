@@ -55,3 +55,60 @@ The top's excepted endpoints are the core-domain registers behind the reset
 synchronizer's test-mode path, which the bound on ``rst_n`` covers with
 hold dropped. The only failures of the layout checks were pending rows under
 which nothing failed, and those rows are removed.
+
+Whole run of the bank
+---------------------
+
+``signoff run signoff/l1d_bank.toml -j 4 --record --out build/signoff_bank``
+on commit ``f84d77e``'s layout of the bank (``l1d_bank_final.def`` and
+``.gds``), 44 minutes. The only open check is ``mutants``, which is in
+``signoff/pending``. Lines are cut at 150 characters, and only the notes on
+what the checks left out are kept::
+
+    signoff 1.6d: l1d_bank (block, asap7); logs in /var/cache/cudweed-build/signoff_bank
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  lvs          7 of 7 items passed, 140 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  placement    4 of 4 items passed, 206 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  grid         7 of 7 items passed, 287 s
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  rtl          6 of 6 items passed, 355 s
+    PASS  crossings    4 of 4 items passed, 743 s
+    PASS  coverage     3 of 3 items passed, 767 s
+    PASS  macros       15 of 15 items passed, 923 s
+    PASS  parasitics   3 of 3 items passed, 935 s
+    PASS  electrical   19 of 19 items passed, 936 s
+    PASS  slack        54 of 54 items passed, 936 s
+            note: paths that touch fakeram7_256x32, fakeram_256x64, fakeram_32x46 are estimates: the timing views are typical only
+    PASS  corners      14 of 14 items passed, 936 s
+    PASS  bench        15 of 15 items passed, 986 s
+    PASS  exceptions   3 of 3 items passed, 1985 s
+    PASS  clocks       15 of 15 items passed, 1985 s
+    PASS  constrained  26 of 26 items passed, 1985 s
+    PASS  sdc          29 of 29 items passed, 1987 s
+    PASS  drc          3 of 3 items passed, 2135 s
+            note: the deck ran on 36 of the die's 143 windows; --seed draws others
+            note: 18879 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  power        3 of 3 items passed, 2237 s
+    PASS  ir           2 of 2 items passed, 2296 s
+            note: static, with ideal supplies: VDD over its 11 pin shapes on M6; VSS over its 10 pin shapes on M6
+    PASS  gatesim      24 of 24 items passed, 2333 s
+    OPEN  mutants      0 of 2 items passed, 2634 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside); see /var/cache/cudweed-build/signoff_bank/mutants
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent); see /var/cache/cudweed-build/signoff_bank/mutants/mutants.csv
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN l1d_bank (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Selected figures of the same run::
+
+    synth_cells=15443 cell_area_um2=3340.6 wire_length_um=2.1068e+05 power_mw=37.782 setup_slack_ns=0.10515 hold_slack_ns=0.01246

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Slacks are at the slow corner with an ideal clock unless a row says
-otherwise, hold at the fast corner. Area is cells and macros, taps included.
-Placement overflow is the global placer's density overflow, not routing
-overflow, since nothing is routed yet.
+Slacks are at the slow corner, hold at the fast corner, with an ideal clock
+up to placement and a built tree after it. Area is cells and macros, taps
+included. For placed rows the overflow column is the global placer's density
+overflow; for routed rows it is the global route's overflow after the
+adjusted capacity, and DRC is the router's violation count.
 
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 run          stage                                                     WNS (ps)  TNS (ps)  hold   overflow  DRC  area (um2)
@@ -30,13 +31,25 @@ top-chains   same, chain nets kept                                     +45.3    
 top-syncs    same, synchronizer borders kept                           +41.4     0         +19.0  not kept  n/a  not kept
 top-gap      same, hub regions 10 um from the banks                    +63.6     0         +21.2  not kept  n/a  7,001
 top-wires    same, wires estimated by the routed layer mix             +54.1     0         +21.7  0.0942    n/a  6,230
-top-grants   same, per-column grant copies, fill output register      +56.0     0         +21.5  0.0935    n/a  not kept
+top-grants   same, per-column grant copies, fill output register       +56.0     0         +21.5  0.0935    n/a  not kept
+bank-cts     bank clock tree, SRAM clocks on own leaf buffers          +84.4     0         +15.0  n/a       n/a  not kept
+bank-route   bank routed on M2 to M6, final, extracted (flow)          +98.8     0         +12.6  0         0    6,893
+bank-whole   same, sign-off's whole run                                +105.1    0         +12.5  0         0    6,893
+top-strips   top routed, grant copies in strips (sign-off slack)       -151.6    n/a       +7.8   28 edges  0    not kept
+top-routed   same, repair on the extracted routes (sign-off slack)     -11.5     n/a       +9.8   28 edges  0    not kept
+top-res-m45  RTL 8dc7f4f, second routed repair at 45 ps (sign-off)     +9.8      0         +9.8   28 edges  0    not kept
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
 depth), ``l1d_bank_placement.rst`` (outline, utilization and timing at
 placement), ``l1d_bank_ci_path.rst`` (times of the bank's CI steps) and
 ``l1d_top_placement.rst`` (the top's outline, regions, chains and timing at
-placement, with the global route check of each run). Each names the runs of
+placement, with the global route check of each run), ``l1d_bank_routing.rst``
+and ``l1d_top_routing.rst`` (trees, routing, GDS and the runs that closed
+them), ``gate_simulation.rst`` (scan shift and four-state reset) and
+``flat_timing.rst``. Each names the runs of
 its rows. The top's rows time the top with the bank's SS abstract, hold at SS,
 and their area is the top's own cells without the banks.
+
+``signoff.csv`` is written by the sign-off command itself (``signoff run
+... --record``) from a whole run of each level, and is not edited by hand.

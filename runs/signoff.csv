@@ -1,0 +1,21 @@
+name,figure,value
+l1d_bank,bench_accesses_per_cycle,3
+l1d_bank,bench_cycles,5662
+l1d_bank,bench_fill_beats_per_cycle,1
+l1d_bank,bench_load_hit_latency,6
+l1d_bank,bench_load_replays_per_cycle,0
+l1d_bank,bench_miss_stream_beats_per_cycle,0.577
+l1d_bank,bench_workload_end_ns,6650.9
+l1d_bank,bench_workload_start_ns,3038.2
+l1d_bank,cell_area_um2,3340.56
+l1d_bank,core_area_um2,12468.1
+l1d_bank,die_area_um2,12956.1
+l1d_bank,excepted_endpoints,0
+l1d_bank,exceptions,8
+l1d_bank,hold_slack_ns,0.01246
+l1d_bank,period_ns,1.176
+l1d_bank,power_mw,37.782
+l1d_bank,setup_slack_ns,0.105145
+l1d_bank,synth_cells,15443
+l1d_bank,timed_endpoints,34262
+l1d_bank,wire_length_um,210677
