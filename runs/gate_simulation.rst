@@ -108,6 +108,16 @@ run                     result                                        time    ve
                         after release, 4 probe and 8 fill credits
 ======================  ============================================  ======  =======
 
+The same six targets were run again on the netlists that the whole sign-off
+runs judge (run ``gate-final2``, 83 s): the bank's ``6_final.v`` of 22:38
+(sha256 ``35f23b59090e``), which has the renamed scan nets and the scan port
+buffers, and the top's ``6_final.v`` of run ``top-resetor-m45`` (``c1cda4af7013``),
+built from the RTL with the reset synchronizer's OR bypass. Every chain has
+the same length as above, all three checks pass, and each bad case fails as
+it must. Chain 35 still starts at ``u_south.u_ahb.u_status_sync.first_stage[4]``,
+a synchronizer's first stage, which the scan stitching allows at a chain's
+start but not at its end.
+
 The times are those of the simulation. Tracing takes another 2 s on the bank
 and 18 s on the top. Each chain has as many inversions as flops, with no
 inverter on any chain, so the odd chains (the bank's 1 and 3, the top's 35)
