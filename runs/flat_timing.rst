@@ -1,13 +1,14 @@
-Flat timing before the final layouts
-====================================
+Flat timing across the hierarchy
+================================
 
-No sign-off run of either level has written its final netlist and extracted
-parasitics yet, so ``flow/flat_timing.tcl`` was run on netlists and
-parasitics written from the flow's own databases. Every figure on this page
-is an estimate, because the top's parasitics are estimated in every run, and
-none of them is a sign-off result. Each run used ``make -f flow/signoff.mk
-flat_timing`` with the ``FLAT_*`` variables set to the inputs below, at two
-threads, in six sessions of 10 to 35 s each.
+The last run on this page (``flat-final``) reads the final netlists and the
+parasitics that the whole sign-off runs of both levels extracted. The four
+runs before it were made while the layouts were being built, on netlists and
+parasitics written from the flow's own databases, and their figures are
+estimates, because the top's parasitics were estimated in each of them. Each
+run used ``make -f flow/signoff.mk flat_timing`` with the ``FLAT_*``
+variables set to the inputs below, at two threads, in six sessions of 10 to
+35 s each.
 
 ================  ==========================================  ==========================================
 run               bank (eight instances, read with -path)     top
@@ -114,11 +115,47 @@ register at 398.0 ps, while the top's own sign-off counts from the top's
 registers alone. These port figures are therefore not the top's port budgets,
 which the top's sign-off run judges.
 
+Final layouts
+-------------
+
+Run ``flat-final`` (``make flat_timing NUM_CORES=2``, 4 minutes for six
+sessions) read the final netlists and the extracted parasitics of the whole
+sign-off runs: the bank's ``build/signoff_bank`` of commit ``f84d77e`` (the
+bank of 22:38) and the top's ``build/signoff_top`` of run ``top-resetor-m45``,
+with each bank's SPEF read under its instance path. Clocks are propagated.
+
+=================  ================  ================  =============
+mode, check        all paths (ps)    failing ends      register paths
+=================  ================  ================  =============
+func setup, SS     -24.4             93 (TNS -817.2)   +8.7
+func hold, SS      +2.1              0                 +32.7
+func hold, FF      -13.0             31 (TNS -85.7)    +9.8
+shift setup, SS    +4,589.1          0                 +4,866.9
+shift hold, SS     +2.1              0                 +32.7
+shift hold, FF     -13.0             31                +9.8
+mbist setup, SS    -24.4             93                +8.7
+mbist hold, SS     +2.1              0                 +32.7
+mbist hold, FF     -13.0             31                +9.8
+=================  ================  ================  =============
+
+Every register-to-register path across the hierarchy meets setup and hold in
+every mode, the closest being +8.7 ps of setup and +9.8 ps of hold at FF.
+The misses are all port paths, which count from the mean clock arrival over
+every register of the flat design, banks included, and so are not the top's
+port budgets (see above). The top's own whole run judges those ports against
+its own registers. The worst of them::
+
+    u_west_hub.u_load1.resp_data_q[39] -> core_ld1_resp_data[39]      setup SS  -24.4
+    u_west_hub.u_wake.wake_id_q[6] -> core_ld_wake_id[6]              setup SS  -21.3
+    core_ld1_addr[26] -> u_west_hub.u_load1.word_q[23]                hold FF   -13.0
+    l2_fill_data[54] -> u_east_hub.u_fill.port_beat_q[54]             hold FF    -7.7
+
+The reports are ``build/flat_timing/MODE_CORNER.rpt`` of that run.
+
 Not run
 -------
 
-No flat run has read the netlists and parasitics of a sign-off run, because
-neither level has finished one. All four runs are of the working tree of the
-flow, not of a commit, and the top was not routed in any of them. Slew,
-capacitance and fanout were reported but not judged. The ``make signoff``
-flow was not run.
+Slew, capacitance and fanout were reported but not judged in any run. The
+``make signoff`` target has not been run from a clean checkout as one
+command; its steps were run one by one as named on this page and in the run
+records.
