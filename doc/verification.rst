@@ -111,6 +111,10 @@ Checks
 check                       rule
 ==========================  ==================================================
 load data                   every hit returns the model's word
+lost lines                  no load hits a line that the L2 lists as not
+                            held (after PrbInv, WbData or a core reset)
+                            unless a request for it is open or a store to
+                            it was accepted since
 latency and count           every accepted load has exactly one response, in
                             order, at the sixth edge after the one that
                             accepted it, and outputs are zero without
@@ -201,6 +205,8 @@ workload
    of edges from acceptance to the edge at which the hit is sampled),
    ``load_replays_per_cycle``, and ``workload_start_ns`` and
    ``workload_end_ns``, which bound the window for the power analysis.
+   The run fails when ``accesses_per_cycle`` is below 3.0, the limit that
+   the specification sets for the top and that DR-11 is verified by.
 fill_burst
    Eight loads miss in every bank while the L2 holds the fills, then the 64
    fills go back to back, one bank after another, and the run prints
@@ -383,6 +389,37 @@ victim_after_hits                 mutant   In every bank, four lines fill an emp
                                            order, and the oldest is then hit three
                                            times. A fifth line must evict exactly one
                                            of the others, never the line hit last.
+lost_line_misses                  mutant   In every bank, a load of a tag 0 line in
+                                           sets 28 to 30 (the tag that the sweep
+                                           leaves in every way) must miss. Then four
+                                           lines fill set 30, are probed (PrbInv, or
+                                           PrbShared in banks 3 and 7), and after
+                                           PrbInv one word of each is changed by
+                                           another agent. Each line must miss after
+                                           PrbInv and hit after PrbShared, with the
+                                           L2's data, and a store to an invalidated
+                                           line is then seen.
+invalid_way_first                 mutant   In every bank, three lines fill an empty
+                                           set, the second is hit twice, and a
+                                           fourth line misses. All four must hit
+                                           afterwards, because a miss takes an
+                                           invalid way first.
+stores_to_pending_word            mutant   In every bank, a line is made pending by
+                                           a load miss or a store miss with its fill
+                                           held, and two partial stores (bytes 0 to
+                                           3, then 4 and 5) go to one word 0 to 6
+                                           cycles apart, with and without loads to
+                                           the bank. Every stored byte must survive
+                                           the fill.
+store_beside_victim               mutant   In banks 0 and 4, twelve rounds: four M
+                                           lines fill set 31, twelve stores go to a
+                                           line of another set, one to the oldest
+                                           line, and three cycles later a load
+                                           misses in set 31 with twelve loads to the
+                                           bank behind it. The rounds put the store
+                                           in every store queue entry. The store
+                                           must be in the line's WbData or stay in
+                                           the cache.
 ================================  =======  ===========================================
 
 Because the testbench cannot override parameters, ``dr09_staging_credits``
@@ -448,6 +485,71 @@ cache and the directory in agreement, and ``probe_before_fill`` accepts
 either. The L2 may not probe the line once its fill is sent. No legal
 sequence that shows the hold at the ports was found, so these two are
 treated as not observable rather than as missing tests.
+
+Bank mutants
+~~~~~~~~~~~~
+
+The bank's own sign-off check draws its mutants inside ``l1d_bank`` and
+applies each to all eight banks. On the testbench before the four cases
+``lost_line_misses`` to ``store_beside_victim`` and the two new checks, it
+caught 22 of 30 mutants over all modules and 13 of 20 in control logic. Each
+survivor was applied through the sign-off command's mutated bank (by its
+number), and mutant 6 also by hand in a copy of the RTL.
+
+======  ========================================  ==========================  ======
+number  change                                    answered by                 result
+======  ========================================  ==========================  ======
+28      a tag match on an invalid line hits       lost lines check,           caught
+        (way 3)                                   ``lost_line_misses``
+21      an invalid way is not taken first         ``invalid_way_first``       caught
+17      ``tw_prev_benign`` stuck at 0             workload bound              caught
+110     a store write ignores pending loads       workload bound              caught
+94      forwarded valid flag of one store queue   ``stores_to_pending_word``  caught
+        entry inverted
+6       one store queue entry's set query reads   ``store_beside_victim``     caught
+        its neighbour's address
+======  ========================================  ==========================  ======
+
+On the mutants the runs failed as follows. With 28 a load of a tag 0 line
+after the sweep hit and returned the data macro's word. With 21 a line of the
+set missed after the fourth line was filled. With 17 and 110 the workload gave
+2.974 and 2.669 accesses per cycle. With 94 the bytes of the older of two
+stores to a pending word were lost at the fill. With 6 a miss evicted the
+oldest line while a store to it had looked up but not written, so the WbData
+lacked the store and a later load of the word returned the L2's old data.
+
+The other survivors were judged not observable at the ports of the top, which
+is where the testbench stands:
+
+- A lost reset of the fill buffer's ``fill_ready`` (4) or of the upgrade
+  request (105) differs only in the first cycle of the bank's reset. The bank
+  sees ``rst_n`` for at least two edges, the sweep closes ``fill_ready`` from
+  the second, and the upgrade request drains itself in the second edge while
+  the request port is held in reset.
+- The reset of the replacement bits (8, which is also control mutant 95) is
+  never read: a set's bits are read only when all four ways are valid, and
+  the four allocations that fill a set write all three bits.
+- Bit 21 of the miss record during the sweep (7) lies in the record's tag
+  field, which is read only while the busy bit is set, and the allocation
+  that sets the busy bit writes the whole record.
+- Tag macro 0 enabled in every cycle (26) only adds reads whose data no
+  decision uses.
+- A writeback read started in the cycle that a PrbAck is sent (97) keeps the
+  order on the writeback channel and only moves the WbData one cycle
+  earlier.
+- The ``sq_done_noop`` term of the store forward (104) needs a zero-mask
+  store in the bank's queue, and the west hub never sends one to a bank.
+- The forwarded valid flag at the input of one entry (106) loses only the
+  flag of an older forwarding entry, and at most one entry is marked as the
+  latest store to a word, so only one entry ever forwards.
+
+After the new cases the bank's check caught 26 of 30 over all modules and 15
+of 20 in control logic, one of them by a hang (``build/mut_bank2``). The
+top's check on the same testbench caught 28 of 30 and 18 of 20
+(``build/mut_top2``), as before. With the new cases ``make bench`` takes
+7.5 s for all twelve runs, ``races`` 3.8 s of it, and the figures are
+unchanged (``accesses_per_cycle`` 3.000, ``load_hit_latency`` 6,
+``fill_beats_per_cycle`` 1.000, ``miss_stream_beats_per_cycle`` 0.577).
 
 Results
 -------

@@ -70,6 +70,7 @@ package l1d_model_pkg;
     line_data_t settled[line_addr_t];
     store_t pending[line_addr_t][$];
     bit unpublished[line_addr_t];
+    bit stored_since_loss[line_addr_t];
     longint store_seq;
 
     // L2 directory
@@ -106,6 +107,7 @@ package l1d_model_pkg;
         owner[line] = OWN_I;
         probe_out[line] = 0;
         unpublished[line] = 0;
+        stored_since_loss[line] = 0;
       end
     endfunction
 
@@ -142,6 +144,15 @@ package l1d_model_pkg;
       entry.mask = mask;
       pending[line].push_back(entry);
       unpublished[line] = 1;
+      stored_since_loss[line] = 1;
+    endfunction
+
+    // A hit needs a line that the L2 lists as held, one with a request open, or one with stores since it
+    // was last invalidated, evicted or lost in a reset
+    function bit may_hit(line_addr_t line);
+      touch(line);
+      if (owner[line] != OWN_I || stored_since_loss[line] || pending_count(line) != 0) return 1;
+      return find_request(line) >= 0;
     endfunction
 
     function void apply_front(line_addr_t line);
@@ -187,6 +198,7 @@ package l1d_model_pkg;
         owner[line] = OWN_I;
         probe_out[line] = 0;
         unpublished[line] = 0;
+        stored_since_loss[line] = 0;
       end
       pending.delete();
       for (int i = 0; i < 256; i++) request[i].valid = 0;
@@ -272,11 +284,14 @@ package l1d_model_pkg;
     endfunction
 
     function string on_writeback(line_addr_t line, line_data_t data);
+      string why;
       touch(line);
       if (find_request(line) >= 0) return $sformatf("WbData for line %h after a request for it", line);
       if (owner[line] != OWN_X) return $sformatf("WbData for line %h, which the cache does not hold in E or M", line);
       owner[line] = OWN_I;
-      return accept_line_data(line, data);
+      why = accept_line_data(line, data);
+      if (pending_count(line) == 0) stored_since_loss[line] = 0;
+      return why;
     endfunction
 
     function string on_probe_sent(line_addr_t line, int kind);
@@ -308,8 +323,10 @@ package l1d_model_pkg;
         if (owner[line] != OWN_X) return $sformatf("PrbData for line %h, which the cache does not hold in E or M", line);
         why = accept_line_data(line, data);
       end
-      if (probe_kind[line] == PRB_INV) owner[line] = OWN_I;
-      else if (owner[line] == OWN_X) owner[line] = OWN_S;
+      if (probe_kind[line] == PRB_INV) begin
+        owner[line] = OWN_I;
+        if (pending_count(line) == 0) stored_since_loss[line] = 0;
+      end else if (owner[line] == OWN_X) owner[line] = OWN_S;
       return why;
     endfunction
 

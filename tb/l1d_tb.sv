@@ -818,6 +818,7 @@ module l1d_tb;
     $display("FIGURE accesses_per_cycle %0.3f", accesses / window);
     $display("FIGURE load_hit_latency %0d", u_core.max_hit_latency);
     $display("FIGURE load_replays_per_cycle %0.3f", real'(u_core.wl_replays) / window);
+    check(accesses >= 3.0 * window, $sformatf("workload: %0.3f accesses per cycle, below the specified 3.0", accesses / window));
     $display("FIGURE workload_start_ns %0.1f", window_start_ns);
     $display("FIGURE workload_end_ns %0.1f", window_end_ns);
   endtask
@@ -1617,6 +1618,164 @@ module l1d_tb;
     case_end("victim_after_hits");
   endtask
 
+  // Loads after a line was lost: never hit before the line is requested again
+  task automatic lost_line_misses();
+    case_begin("lost_line_misses");
+
+    // Check tag 0, which the sweep leaves in every way
+    for (int bank = 0; bank < 8; bank++) begin
+      word_t data;
+      for (int set = 28; set < 31; set++) load_word(bank % 2, make_address(bank, set, 32'd0, set % 8), data, LF_MISS);
+      for (int set = 28; set < 31; set++) u_l2.queue_probe(make_line(bank, set, 32'd0), PRB_INV);
+      settle();
+    end
+
+    // Invalidate clean and modified lines in all four ways, change one word behind the cache, load and store again
+    for (int bank = 0; bank < 8; bank++) begin
+      line_addr_t lines[4];
+      word_t data;
+      int kind;
+      kind = bank % 4 == 3 ? PRB_SHARED : PRB_INV;
+      empty_set(bank, 30);
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = make_line(bank, 30, fresh_tag());
+        make_resident(lines[k], k % 2 == 1);
+      end
+      for (int k = 0; k < 4; k++) u_l2.queue_probe(lines[k], kind);
+      settle();
+      if (kind == PRB_INV) begin
+        for (int k = 0; k < 4; k++) begin
+          check(model.agent_may_write(lines[k]), $sformatf("lost_line_misses bank %0d: line %h still held after PrbInv", bank, lines[k]));
+          model.agent_write(lines[k], 5, random64(), 8'hFF);
+        end
+      end
+      for (int k = 0; k < 4; k++) load_word(k % 2, {lines[k], 3'd5, 3'd0}, data, kind == PRB_INV ? LF_MISS : LF_HIT);
+      for (int k = 0; k < 4; k++) u_l2.queue_probe(lines[k], PRB_INV);
+      settle();
+      store_word({lines[3], 3'd2, 3'd0}, random64(), 8'h3C);
+      load_word(0, {lines[3], 3'd2, 3'd0}, data);
+      for (int k = 0; k < 3; k++) load_word(1, {lines[k], 3'd2, 3'd0}, data, LF_MISS);
+      empty_set(bank, 30);
+    end
+    case_end("lost_line_misses");
+  endtask
+
+  // A miss takes an invalid way first, whatever the replacement bits say. Hitting the second of three
+  // lines last points the tree at the half that holds the other two.
+  task automatic invalid_way_first();
+    case_begin("invalid_way_first");
+    for (int bank = 0; bank < 8; bank++) begin
+      line_addr_t lines[4];
+      logic [31:0] tag;
+      word_t data;
+      empty_set(bank, 29);
+      tag = fresh_tag();
+      for (int k = 0; k < 4; k++) lines[k] = make_line(bank, 29, tag + 32'(k) * 32'h40);
+      for (int k = 0; k < 3; k++) load_word(k % 2, {lines[k], 3'(k), 3'd0}, data, LF_MISS);
+      for (int n = 0; n < 2; n++) load_word(n, {lines[1], 3'(n + 4), 3'd0}, data, LF_HIT);
+      load_word(1, {lines[3], 3'd3, 3'd0}, data, LF_MISS);
+      for (int k = 0; k < 4; k++) load_word(k % 2, {lines[k], 3'd7, 3'd0}, data, LF_HIT);
+      empty_set(bank, 29);
+    end
+    case_end("invalid_way_first");
+  endtask
+
+  // Partial stores to one word of a pending line, spaced so that the older one has looked up but not written
+  task automatic stores_to_pending_word();
+    case_begin("stores_to_pending_word");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        line_addr_t line;
+        line_addr_t other;
+        line_addr_t filled[$];
+        int ticket;
+        bit busy;
+        busy = variant % 2 == 1;
+        line = make_line(bank, 28, fresh_tag());
+        other = make_line(bank, 27, fresh_tag());
+        make_resident(other, 0);
+
+        // Make the line pending by a load miss or by a store miss, with its fill held
+        u_l2.fill_hold = 1;
+        if (variant < 2) ticket = u_core.push_load(bank % 2, {line, 3'd7, 3'd0});
+        else u_core.push_store({line, 3'd7, 3'd0}, random64(), 8'h80);
+        wait_requests(1);
+        if (variant < 2) u_core.push_store({line, 3'd7, 3'd0}, random64(), 8'h80);
+        wait_stores();
+        cycles(16);
+
+        // Two stores to one word with a gap of 0 to 6 cycles
+        for (int word = 0; word < 7; word++) begin
+          if (busy) for (int n = 0; n < 8; n++) void'(u_core.push_load(0, {other, 3'(n), 3'd0}));
+          u_core.push_store({line, 3'(word), 3'd0}, random64(), 8'h0F);
+          cycles(word);
+          u_core.push_store({line, 3'(word), 3'd0}, random64(), 8'h30);
+          wait_stores();
+          cycles(16);
+        end
+
+        // The fill must keep every stored byte
+        u_l2.fill_hold = 0;
+        if (variant < 2) wait_ticket(ticket);
+        settle();
+        filled.push_back(line);
+        read_back(filled);
+        u_l2.queue_probe(line, PRB_INV);
+        u_l2.queue_probe(other, PRB_INV);
+        settle();
+      end
+    end
+    case_end("stores_to_pending_word");
+  endtask
+
+  // A store to the replacement victim, then a miss in its set three cycles later, with loads behind it so
+  // that the store's write waits. Twelve stores to another set fill every other entry of the bank's store
+  // queue (the built staging depth), and 17 stores a round move the victim's store through every entry.
+  task automatic store_beside_victim();
+    case_begin("store_beside_victim");
+    for (int bank = 0; bank < 8; bank += 4) begin
+      line_addr_t busy_line;
+      busy_line = make_line(bank, 25, fresh_tag());
+      make_resident(busy_line, 1);
+      for (int round = 0; round < 12; round++) begin
+        line_addr_t lines[4];
+        line_addr_t newcomer;
+        logic [31:0] tag;
+        int ticket;
+        word_t data;
+        empty_set(bank, 31);
+        tag = fresh_tag();
+        for (int k = 0; k < 4; k++) begin
+          lines[k] = make_line(bank, 31, tag + 32'(k) * 32'h10);
+          make_resident(lines[k], 1);
+        end
+        newcomer = make_line(bank, 31, tag + 32'h80);
+        for (int n = 0; n < 12; n++) u_core.push_store({busy_line, 3'(n % 8), 3'd0}, random64(), 8'hFF);
+        wait_stores();
+
+        // Let those twelve drain, because a store still queued behind them would look up after the miss
+        cycles(48);
+
+        // Store to the oldest line, then the miss and the loads
+        u_core.push_store({lines[0], 3'd3, 3'd0}, random64(), 8'hFF);
+        cycles(3);
+        ticket = u_core.push_load(0, {newcomer, 3'd1, 3'd0});
+        for (int n = 0; n < 6; n++) begin
+          void'(u_core.push_load(0, {busy_line, 3'(n), 3'd0}));
+          void'(u_core.push_load(1, {busy_line, 3'(7 - n), 3'd0}));
+        end
+        wait_ticket(ticket);
+        settle();
+        load_word(0, {lines[0], 3'd3, 3'd0}, data);
+        load_word(1, {newcomer, 3'd3, 3'd0}, data);
+      end
+      empty_set(bank, 31);
+      u_l2.queue_probe(busy_line, PRB_INV);
+      settle();
+    end
+    case_end("store_beside_victim");
+  endtask
+
   task automatic test_races();
     dr01_byte_stores_one_word();
     dr01_store_before_fill();
@@ -1636,6 +1795,10 @@ module l1d_tb;
     probe_beside_merge();
     probe_before_fill();
     victim_after_hits();
+    lost_line_misses();
+    invalid_way_first();
+    stores_to_pending_word();
+    store_beside_victim();
     final_flush();
   endtask
 

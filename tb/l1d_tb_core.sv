@@ -51,6 +51,7 @@ module l1d_tb_core
     longint accepted;
     word_t expected;
     bit must_replay;
+    bit may_hit;
   } flight_t;
 
   typedef struct {
@@ -379,6 +380,10 @@ module l1d_tb_core
           error($sformatf("port %0d load %h accepted at edge %0d returned %h, expected %h",
                           port, entry.load.addr, entry.accepted, data, entry.expected));
         end
+        if (!entry.may_hit && !model.may_hit(line)) begin
+          error($sformatf("port %0d load %h hit, but the cache cannot hold line %h: it was lost with no request or store since",
+                          port, entry.load.addr, line));
+        end
         if (int'(now - entry.accepted) > max_hit_latency) max_hit_latency = int'(now - entry.accepted);
         if ((entry.load.flags & LF_MISS) != 0 && !entry.load.missed) begin
           error($sformatf("port %0d load %h hit, expected a miss", port, entry.load.addr));
@@ -466,6 +471,7 @@ module l1d_tb_core
         entry.accepted = now;
         entry.expected = model.expected_word(address_line(drive_load[p].addr), address_word(drive_load[p].addr));
         entry.must_replay = p == 1 && port0_bank == address_bank(drive_load[1].addr);
+        entry.may_hit = model.may_hit(address_line(drive_load[p].addr));
         flight[p].push_back(entry);
         if (drive_load[p].ticket != 0 && drive_load[p].tries == 0) ticket_accept[drive_load[p].ticket] = now;
         if (show_messages) note($sformatf("core edge %0d: port %0d takes load %h", now, p, drive_load[p].addr));
