@@ -33,6 +33,7 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
+set test [at_mean_arrival tck]
 
 # Load ports
 set load_inputs [get_ports {core_ld0_valid core_ld0_addr* core_ld1_valid core_ld1_addr*}]
@@ -71,10 +72,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # TAP
 # The tester drives tms and tdi from the falling edge of tck and samples tdo half a period after it changes
-set_input_delay -clock tck -max 10000 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 5000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set_input_delay {*}$test -max 10000 [get_ports {tms tdi}]
+set_input_delay {*}$test -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$test -max 5000 [get_ports tdo]
+set_output_delay {*}$test -min 0 [get_ports tdo]
 
 # Scan ports
 # Chain 35 starts with the top's hclk flops, so its input is timed on hclk.
