@@ -112,3 +112,143 @@ what the checks left out are kept::
 Selected figures of the same run::
 
     synth_cells=15443 cell_area_um2=3340.6 wire_length_um=2.1068e+05 power_mw=37.782 setup_slack_ns=0.10515 hold_slack_ns=0.01246
+
+Bank signed off
+---------------
+
+The same layout of the bank, judged again after the bench gained the cases
+for the mutant survivors: ``signoff run signoff/l1d_bank.toml -j 4 --out
+build/signoff_bank_pass`` on commit ``727e95c`` (run ``signoff_bank_pass``,
+48 minutes). Every check passes, ``record`` included::
+
+    signoff 1.6d: l1d_bank (block, asap7); logs in /var/cache/cudweed-build/signoff_bank_pass
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 106 s
+    PASS  lvs          7 of 7 items passed, 135 s
+    PASS  crossings    4 of 4 items passed, 229 s
+    PASS  grid         7 of 7 items passed, 581 s
+    PASS  routing      6 of 6 items passed, 724 s
+    PASS  equiv        6 of 6 items passed, 854 s
+    PASS  power        3 of 3 items passed, 1251 s
+    PASS  coverage     3 of 3 items passed, 1382 s
+    PASS  rtl          6 of 6 items passed, 1385 s
+    PASS  parasitics   3 of 3 items passed, 1425 s
+    PASS  electrical   19 of 19 items passed, 1426 s
+    PASS  slack        54 of 54 items passed, 1426 s
+    PASS  corners      14 of 14 items passed, 1426 s
+    PASS  ir           2 of 2 items passed, 1464 s
+    PASS  bench        15 of 15 items passed, 1958 s
+    PASS  macros       15 of 15 items passed, 2185 s
+    PASS  exceptions   3 of 3 items passed, 2385 s
+    PASS  clocks       15 of 15 items passed, 2386 s
+    PASS  constrained  26 of 26 items passed, 2386 s
+    PASS  sdc          29 of 29 items passed, 2388 s
+    PASS  drc          3 of 3 items passed, 2484 s
+    PASS  gatesim      24 of 24 items passed, 2590 s
+    PASS  mutants      2 of 2 items passed, 2856 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS l1d_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Whole run of the top
+--------------------
+
+``signoff run signoff/l1d_top.toml -j 4 --record --out build/signoff_top``
+on commit ``f84d77e`` (run ``signoff_top``), on the layout of run
+``top-resetor-m45`` with the bank's run ``signoff_bank`` as its level below.
+The run was stopped after 110 minutes, with its DRC at the 119th of the 397
+windows that it draws for the top's die, because the rest would have taken
+about three more hours. ``drc``, ``mutants``, ``levels``, ``goals``,
+``faults`` and ``record`` therefore have no verdict from this run. Every
+other check finished::
+
+    signoff 1.6d: l1d_top (block, asap7); logs in /var/cache/cudweed-build/signoff_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  crossings    11 of 11 items passed, 171 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 245 s
+    PASS  rtl          6 of 6 items passed, 926 s
+    PASS  placement    4 of 4 items passed, 960 s
+    PASS  coverage     3 of 3 items passed, 1182 s
+    PASS  grid         7 of 7 items passed, 1220 s
+    PASS  bench        17 of 17 items passed, 1777 s
+    PASS  lvs          7 of 7 items passed, 1969 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  power        5 of 5 items passed, 2041 s
+    PASS  parasitics   3 of 3 items passed, 2084 s
+    PASS  electrical   19 of 19 items passed, 2085 s
+    PASS  slack        72 of 72 items passed, 2088 s
+    PASS  corners      14 of 14 items passed, 2088 s
+    PASS  macros       7 of 7 items passed, 2094 s
+    FAIL  ir           0 of 2 items passed, 3049 s
+            fail drop/VDD: 6.4091 % (at most 1.6), 44.9 mV at u_bank1 (243.423, 226.266)
+            fail drop/VSS: 7.5674 % (at most 1.6), 53 mV at u_bank3 (505.98, 217.89)
+            note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+    PASS  gatesim      24 of 24 items passed, 3733 s
+    PASS  routing      6 of 6 items passed, 4062 s
+    PASS  exceptions   3 of 3 items passed, 4776 s
+    PASS  clocks       33 of 33 items passed, 4776 s
+    PASS  constrained  26 of 26 items passed, 4776 s
+    FAIL  sdc          25 of 31 items passed, 4779 s
+            fail input_delay/func: tdi, tms: [-0.1691, 9.831] ns against the mean clock arrival at SS (min at most 0, max at least 10)
+            fail output_delay/func: tdo: [0.1691, 5.169] ns against the mean clock arrival at SS (min at most 0, max at least 5)
+            fail input_delay/shift: tdi, tms: [-0.1691, 9.831] ns against the mean clock arrival at SS (min at most 0, max at least 10)
+            fail output_delay/shift: tdo: [0.1691, 5.169] ns against the mean clock arrival at SS (min at most 0, max at least 5)
+            fail input_delay/mbist: tdi, tms: [-0.1691, 9.831] ns against the mean clock arrival at SS (min at most 0, max at least 10)
+            fail output_delay/mbist: tdo: [0.1691, 5.169] ns against the mean clock arrival at SS (min at most 0, max at least 5)
+
+The sdc items that failed are the TAP ports, which counted from ``tck`` at
+the port; the constraints were mended afterwards (commit ``bc381ba``). The
+top's mutants were judged with the final bench in run ``mut_top2``
+(``--only bench,mutants``): 28 of 30 and 18 of 20 caught.
+
+Target checks
+-------------
+
+``scripts/check_targets.py`` on the bank's passing run (``signoff_bank_pass``)
+and on the top's stopped run (``signoff_top``), which wrote no
+``report.json``. The check therefore fails every top target that needs the
+report (the instance total and the drops), as it must; the top's drop is the
+6.41% and 7.57% of the excerpt above, and its instances are 61,062 with taps
+(47,272 without) in the final DEF. Run ``targets-final``::
+
+    reading build/signoff_bank_pass
+    53040 components, 1029 pins, sign-off verdict PASS
+    bank utilization               55.29 %                        53.5 to 54.5 %         FAIL  (sign-off states 55.29 %)
+    bank pin sides                 0 of 1027 off                  0 off their edge       PASS
+    bank SLVT share                0.00 % (0 of 19086)            at most 25.0 %         PASS
+    bank placed instances          19086                          at most 48000          PASS  (19086 in the DEF)
+    bank IR drop VDD               0.497 %                        at most 0.8 %          PASS  (3.48 mV at u_tag1.u_macro)
+    bank IR drop VSS               0.547 %                        at most 0.8 %          PASS  (3.83 mV at u_missrec.u_macro)
+    bank targets: 1 failing
+
+    reading build/signoff_top and build/signoff_bank_pass
+    top sign-off report            not measured                   -                      FAIL  (build/signoff_top/report.json: [Errno 2] No such file or directory: 'build/signoff_top/report.json')
+    355737 components, 1220 pins, sign-off verdict None
+    top aspect                     1.969 (617.33 x 313.47 um)     1.8 to 2.2             PASS
+    top channels                   10.152 to 10.152 um            0 to 12.0 um           PASS  (6 channels)
+    top spine                      11.880 um                      0 to 12.0 um           PASS
+    top north margin               39.960 um                      at least 39.5 um       PASS
+    top south margin               45.630 um                      at least 44.9 um       PASS
+    top pin sides                  0 of 1218 off                  0 off their edge       PASS
+    top SLVT share                 0.00 % (0 of 47272)            at most 25.0 %         PASS
+    SLVT share in all              0.00 % (0 of 199960)           at most 25.0 %         PASS
+    placed instances in all        not measured                   -                      FAIL  (no sign-off report of the top)
+    top IR drop VDD                not measured                   -                      FAIL  (the sign-off ir check is missing)
+    top IR drop VSS                not measured                   -                      FAIL  (the sign-off ir check is missing)
+    IR drop VDD of both levels     not measured                   -                      FAIL  (a level's drop is not known)
+    IR drop VSS of both levels     not measured                   -                      FAIL  (a level's drop is not known)
+    top targets: 6 failing

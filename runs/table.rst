@@ -38,6 +38,8 @@ bank-whole   same, sign-off's whole run                                +105.1   
 top-strips   top routed, grant copies in strips (sign-off slack)       -151.6    n/a       +7.8   28 edges  0    not kept
 top-routed   same, repair on the extracted routes (sign-off slack)     -11.5     n/a       +9.8   28 edges  0    not kept
 top-res-m45  RTL 8dc7f4f, second routed repair at 45 ps (sign-off)     +9.8      0         +9.8   28 edges  0    not kept
+bank-pass    same layout, bench with the survivor cases: PASS          +105.1    0         +12.5  0         0    6,893
+top-whole    top-res-m45 whole run, stopped in DRC (sign-off)          met       0         met    28 edges  0    not kept
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
