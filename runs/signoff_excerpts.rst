@@ -211,7 +211,9 @@ other check finished::
             fail output_delay/mbist: tdo: [0.1691, 5.169] ns against the mean clock arrival at SS (min at most 0, max at least 5)
 
 The sdc items that failed are the TAP ports, which counted from ``tck`` at
-the port; the constraints were mended afterwards (commit ``bc381ba``). The
+the port; the constraints were mended afterwards (commit ``bc381ba``), and
+``--only sdc,constrained,exceptions`` on the same layout (run
+``sdc_top_fix``, 28 minutes) then passed 31 of 31 sdc items. The
 top's mutants were judged with the final bench in run ``mut_top2``
 (``--only bench,mutants``): 28 of 30 and 18 of 20 caught.
 

@@ -73,8 +73,10 @@ Open, each in `signoff/pending` with its figure:
   levels and record checks were not reached; the mutants were judged apart
   (`mut_top2`), and `runs/signoff.csv` has no row of the top yet.
 - The TAP port delays (`tdi`, `tms`, `tdo`) failed the sdc check of the
-  top's run, because they counted from `tck` itself rather than the mean
-  arrival at its registers. The constraints now use the mean arrival.
+  top's whole run, because they counted from `tck` itself rather than the
+  mean arrival at its registers. The constraints now use the mean arrival,
+  and the sdc check passes on the same layout (`sdc_top_fix`); the whole run
+  has not been repeated.
 - The routed bank is at 55.3% utilization against 54%, because the clock
   tree, hold buffers and SRAM clock buffers added 1.4 points to the placed
   53.9%.
