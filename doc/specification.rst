@@ -657,8 +657,8 @@ pitch does not match the bank pitch, so each bank sees a different pattern.
 
 Bump ``(i, j)`` is centred at ``(25 + 50i, 25 + 50j)`` um on the die and is VDD
 where ``i + j`` is even. It is modelled as a 16 um square pad that lands on the
-M9 strap of its own net beneath it, and the drop is taken from five feed points
-on that strap within the pad, 3.2 um apart.
+M9 straps of its own net beneath it, and the drop is taken from five feed points
+on each of those straps within the pad, 3.2 um apart.
 
 IR drop
 ~~~~~~~

@@ -190,15 +190,16 @@ Power grid
 Supply enters from bumps on a 50 um grid. Bump ``(i, j)`` is centred at
 ``(25 + 50i, 25 + 50j)`` um on the die and is VDD where ``i + j`` is even, else
 VSS. With 16 um pads inside the die this gives 12 columns by 6 rows, 36 bumps
-of each net. Under every column and row of bumps lies a VDD and VSS pair of
-straps, so that each bump lands on a strap of its own net, and a second pair
-lies halfway between.
+of each net. M9 and M8 carry VDD and VSS pairs of straps every 6.25 um, with
+one pair centred under every column and row of bumps, so that each pad lands
+on two or three straps of its own net.
 
 =====  ==========  ========  ===========  ==================================================
 layer  direction   width um  pitch um     purpose
 =====  ==========  ========  ===========  ==================================================
-M9     vertical    1.6       25 (pairs)   bump straps, 2 um apart in a pair, pins of the top
-M8     horizontal  1.6       25 (pairs)   bump straps
+M9     vertical    2.0       6.25 (pairs) bump straps, 1.125 um apart in a pair, pins of the
+                                          top
+M8     horizontal  2.0       6.25 (pairs) bump straps
 M7     vertical    0.544     10.944       twelve pairs per bank column, over the banks' M6
                              (pairs)      supply pins
 M6     horizontal  0.288     5.4          hubs, margins and channels
@@ -207,9 +208,16 @@ M1,M2  rails       0.018     0.54         cell rows
 =====  ==========  ========  ===========  ==================================================
 
 The M7 straps meet each bank's M6 supply pins in the same places, because the
-column pitch is twelve M7 pitches. V6 cuts are spaced 0.078 um apart and V8
-cuts 0.114 um apart, which the rule deck needs and the grid generator does not
-choose by itself.
+column pitch is twelve M7 pitches. V6 cuts are spaced 0.078 um apart and V8 cuts
+0.114 um apart, which the rule deck needs and the grid generator does not
+choose by itself. M8 and M9 straps are 2 um wide, the widest that the rule
+deck allows, so the grid is made stiffer by more straps, not wider ones.
+
+The first grid had pairs of 1.6 um straps every 25 um on M8 and M9 and twelve
+M7 pairs per bank column. It dropped 6.41% on VDD and 7.57% on VSS, against
+1.6%, most of it in spreading the current over M8 and M9 between bumps of one
+net that stand 70 um apart, and in the banks' own M6 straps (see
+``runs/l1d_top_ir.rst``).
 
 The bump grid does not follow the bank pitch. The first bump column inside
 each bank column lies 23.6, 42.3, 10.9 and 29.6 um east of its west side, and
@@ -218,21 +226,37 @@ the first bump row lies 9.5 um above the lower edge of a north bank and
 Every bank therefore sees its own pattern of feed points, and the bank grid
 must meet its share of the drop under all eight.
 
+Bank supply pins
+----------------
+
+The IR solver takes the current of a hardened block at the centre of each of
+its pin shapes. With each M6 supply strap of the bank written as one pin
+shape, the bank's 54 mA per net entered the top's grid at 11 points on the
+bank's centre line, and had to run up to 5 um along a 0.288 um strap to the
+nearest M7 strap. The bank's cells draw their current all along those straps,
+so that path does not exist in the silicon. The bank's abstract therefore
+splits each M6 supply pin into pieces one M7 pitch long, each centred on a
+pair of the top's M7 straps (``scripts/segment_supply_pins.py``, run by the
+abstract step). The metal and the bank's GDS are unchanged. The solver still
+joins all pieces of one net inside the bank to one node, which takes the
+bank's own straps as stiffer than they are; the bank's own drop (0.8% budget)
+is judged in its own run.
+
 Bumps and feed points
 ---------------------
 
 Each bump is modelled as a 16 um square pad centred on its grid point. The
-pad covers both M9 straps of the pair beneath it and is joined to the one of
-its own net, so every bump feeds one strap over a 16 um length. Sign-off
-takes five feed points on that strap, 3.2 um apart and centred in the pad,
-which gives 180 points on each net. The drop is read from these points and
-not from the whole length of every strap, which would show almost none.
+pad covers the M9 straps beneath it and is joined to every one of its own
+net, so every bump feeds two or three straps over a 16 um length. Sign-off
+takes five feed points on each of those straps, 3.2 um apart and centred in
+the pad. The drop is read from these points and not from the whole length of
+every strap, which would show almost none.
 
-``scripts/bump_sources.py`` reads the routed DEF, finds the strap of the
-right net under every pad, stops if one is missing, and writes the points to
-``signoff/l1d_top_bumps.toml``, which ``signoff/l1d_top.toml`` includes. Run it
-again (``make -f flow/l1d_top.mk l1d_top_bumps``) whenever the grid or the die
-changes.
+``scripts/bump_sources.py`` reads the routed DEF, finds the straps of the
+right net under every pad, stops if one pad has none, and writes the points
+to ``signoff/l1d_top_bumps.toml``, which ``signoff/l1d_top.toml`` includes. Run
+it again (``make -f flow/l1d_top.mk l1d_top_bumps``) whenever the grid or the
+die changes.
 
 Clock tree and routing
 ----------------------

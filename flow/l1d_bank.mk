@@ -228,12 +228,22 @@ l1d_bank_abstract: $(BANK)/abstract/l1d_bank.lef $(foreach corner,$(BANK_CORNERS
 
 # Each file is written beside its place and then moved there, because the top reads these names while it runs.
 $(BANK_KEYS)/abstract: $(BANK_VIEWS_DB) FORCE
-	$(call refresh_key,$< $(BANK_ABSTRACT_SDCS) flow/l1d_bank/abstract.tcl flow/l1d_bank/abstract_lef.tcl,$(BANK_VIEWS_FROM) $(foreach corner,$(BANK_CORNERS),$(BANK_LIBS_$(corner))))
+	$(call refresh_key,$< $(BANK_ABSTRACT_SDCS) flow/l1d_bank/abstract.tcl flow/l1d_bank/abstract_lef.tcl scripts/segment_supply_pins.py,$(BANK_VIEWS_FROM) $(BANK_PIN_SEGMENT_FIRST) $(BANK_PIN_SEGMENT_PITCH) $(foreach corner,$(BANK_CORNERS),$(BANK_LIBS_$(corner))))
+
+# The IR solver takes a block's current at the centre of each of its pin shapes. Whole M6 straps would put each bank's
+# 54 mA on 11 points of its centre line and draw it 5 um along the strap to the nearest M7 strap of the top, which
+# the bank's own cells, spread along the strap, do not do. So each M6 supply pin is split into pieces centred on the
+# top's M7 strap pairs, which stand one every 10.944 um (a twelfth of the 131.328 um column pitch) from 1 um inside
+# the bank.
+BANK_PIN_SEGMENT_PITCH := 10.944
+BANK_PIN_SEGMENT_FIRST := 7.224
 
 $(BANK)/abstract/l1d_bank.lef: $(BANK_KEYS)/abstract
 	@mkdir -p $(@D)
-	BANK_DB=$(BANK_VIEWS_DB) BANK_LEF=$@.new \
+	BANK_DB=$(BANK_VIEWS_DB) BANK_LEF=$@.whole \
 		$(call layout_session,flow/l1d_bank/abstract_lef.tcl) > $(BANK_LOGS)/abstract_lef.log 2>&1
+	$(PYTHON) scripts/segment_supply_pins.py $@.whole $@.new --layer M6 --nets VDD,VSS \
+		--first $(BANK_PIN_SEGMENT_FIRST) --pitch $(BANK_PIN_SEGMENT_PITCH)
 	mv $@.new $@
 	@echo "abstract: LEF from the $(BANK_VIEWS_FROM) stage"
 

@@ -7,17 +7,19 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps sit on a 50 um grid from (25, 25) on the die, VDD where column and row add up to an even number. Each
-# column and row of bumps gets a VDD and VSS pair of M9 and M8 straps under it, and a second pair halfway between.
+# Bumps sit on a 50 um grid from (25, 25) on the die, VDD where column and row add up to an even number. M9 and M8
+# carry VDD and VSS pairs of 2 um straps every 6.25 um, one pair centred under each column and row of bumps, so that
+# a 16 um pad lands on two or three straps of its net. With 1.6 um straps every 25 um, most of the drop lay in
+# spreading the current over M8 and M9 between the bumps of one net, which stand 70 um apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set bump_first 25.0
-set strap_pitch 25.0
-set strap_width 1.6
-set strap_gap 2.0
+set strap_pitch 6.25
+set strap_width 2.0
+set strap_gap 1.125
 set pair_half [expr {($strap_width + $strap_gap) / 2.0}]
 set m9_offset [expr {$bump_first - $pair_half - $core_x}]
 set m8_offset [expr {$bump_first - $pair_half - $core_y}]
