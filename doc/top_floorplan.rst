@@ -278,6 +278,15 @@ M7, and M8 and M9 carry only the grid. Timing is repaired at SS and FF after
 the tree, on the global routes and once more on the extracted detailed
 routes.
 
+Sign-off times the long buses from the hubs to the far banks up to 40 ps
+slower than the flow's own extraction does. Each endpoint that sign-off
+fails is listed in ``flow/l1d_top/eco_endpoints.txt``, with the run that
+showed it, and after the routed repair the worst path to it gets SLVT cells
+(``flow/l1d_top/eco_vt.tcl``). An SLVT cell has the footprint and pins of its
+LVT and RVT twins, so no cell moves and no wire changes. A swap is taken back
+if a hold path through it fails. The repairs before it never use SLVT cells,
+since the flow loads their views only for this step and the final reports.
+
 Building
 --------
 

@@ -180,7 +180,7 @@ l1d_top_grt: $(L1D_TOP_GRT)
 # Detailed route up to M7, antenna repair and filler cells
 $(L1D_TOP_BUILD)/stamps/route: l1d_top_force | $(L1D_TOP_GRT)
 	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/5_1_grt.sdc $(L1D_TOP_ROUTING_SETTINGS) \
-		flow/l1d_top/post_route.tcl tools/l1d_top.mk,)
+		flow/l1d_top/post_route.tcl flow/l1d_top/eco_vt.tcl flow/l1d_top/eco_endpoints.txt tools/l1d_top.mk,)
 
 $(L1D_TOP_ROUTED): $(L1D_TOP_BUILD)/stamps/route
 	@echo "l1d_top: detailed route, log in $(L1D_TOP_BUILD)/route.log"
@@ -192,7 +192,8 @@ l1d_top_route: $(L1D_TOP_ROUTED)
 
 # Final database, DEF, netlist, parasitics and report
 $(L1D_TOP_BUILD)/stamps/final: l1d_top_force | $(L1D_TOP_ROUTED)
-	@$(call l1d_top_stamp,$(L1D_TOP_ROUTED) $(L1D_TOP_RESULTS)/5_route.sdc $(L1D_TOP_ROUTING_SETTINGS) flow/l1d_top/wire_rc.tcl,)
+	@$(call l1d_top_stamp,$(L1D_TOP_ROUTED) $(L1D_TOP_RESULTS)/5_route.sdc $(L1D_TOP_ROUTING_SETTINGS) flow/l1d_top/wire_rc.tcl \
+		flow/l1d_top/final_report.tcl flow/l1d_top/slvt_views.tcl,)
 
 $(L1D_TOP_FINAL_DEF): $(L1D_TOP_BUILD)/stamps/final
 	@echo "l1d_top: final report, log in $(L1D_TOP_BUILD)/final.log"
@@ -216,7 +217,8 @@ l1d_top_gds: $(L1D_TOP_GDS)
 L1D_TOP_ROUTED_REPORTS := $(foreach stage,grt final,$(foreach corner,slow fast,$(L1D_TOP_BUILD)/reports/$(stage)_func_$(corner).txt))
 
 $(L1D_TOP_BUILD)/stamps/routed_timing: l1d_top_force | $(L1D_TOP_FINAL_DEF)
-	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/6_final.odb $(L1D_TOP_SDC) flow/l1d_top/report_stage.tcl,)
+	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/6_final.odb $(L1D_TOP_SDC) flow/l1d_top/report_stage.tcl \
+		flow/l1d_top/slvt_views.tcl,)
 
 $(L1D_TOP_BUILD)/reports/grt_func_%.txt: $(L1D_TOP_BUILD)/stamps/routed_timing
 	@mkdir -p $(@D) $(L1D_TOP_BUILD)/logs

@@ -12,3 +12,6 @@ if {[info exists ::env(L1D_TOP_ROUTED_TOOL_TCL)]} {
     eval $command
   }
 }
+
+# Swap the near-critical paths to SLVT
+source flow/l1d_top/eco_vt.tcl

@@ -8,6 +8,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(L1D_TOP_STAGE).odb
+set slvt_corners [list "" [expr {$corner eq "slow" ? "SS" : "FF"}]]
+source flow/l1d_top/slvt_views.tcl
 source $::env(LAYER_PARASITICS_FILE)
 
 # Take extracted parasitics where the stage has them, else the global routes

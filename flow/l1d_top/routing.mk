@@ -13,5 +13,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/l1d_top/pre_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/l1d_top/post_route.tcl
 
 # Finishing
-export PRE_FINAL_REPORT_TCL = flow/l1d_top/wire_rc.tcl
-export ADDITIONAL_GDS = $(L1D_BANK_GDS)
+export PRE_FINAL_REPORT_TCL = flow/l1d_top/final_report.tcl
+export ADDITIONAL_GDS = $(L1D_BANK_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# SLVT swap after the routed repair, on the worst path to each endpoint listed (flow/l1d_top/eco_vt.tcl). The
+# filler placer fills each gap with cells of its neighbours' implant, so it needs SLVT fillers beside them.
+export L1D_TOP_ECO_ENDPOINTS = flow/l1d_top/eco_endpoints.txt
+export FILL_CELLS = $(addsuffix R, $(FILL_CELLS_T)) $(addsuffix SL, $(FILL_CELLS_T))
