@@ -204,10 +204,11 @@ l1d_top_final: $(L1D_TOP_FINAL_DEF)
 # GDS of the top with the bank's own GDS merged in
 $(L1D_TOP_BUILD)/stamps/gds: l1d_top_force | $(L1D_TOP_FINAL_DEF)
 	@test -f $(L1D_BANK_GDS) || { echo "no bank GDS at $(L1D_BANK_GDS)"; exit 1; }
-	@$(call l1d_top_stamp,$(L1D_TOP_FINAL_DEF) $(L1D_BANK_GDS),)
+	@$(call l1d_top_stamp,$(L1D_TOP_FINAL_DEF) $(L1D_BANK_GDS) $(L1D_TOP_ROUTING_SETTINGS),)
 
 $(L1D_TOP_GDS): $(L1D_TOP_BUILD)/stamps/gds
 	@echo "l1d_top: GDS, log in $(L1D_TOP_BUILD)/gds.log"
+	rm -f $(L1D_TOP_WORK)/objects/asap7/l1d_top/base/klayout.lyt
 	$(L1D_TOP_ORFS) do-gds > $(L1D_TOP_BUILD)/gds.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/gds.log; exit 1; }
 
 l1d_top_gds: $(L1D_TOP_GDS)

@@ -20,3 +20,6 @@ export ADDITIONAL_GDS = $(L1D_BANK_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_22
 # filler placer fills each gap with cells of its neighbours' implant, so it needs SLVT fillers beside them.
 export L1D_TOP_ECO_ENDPOINTS = flow/l1d_top/eco_endpoints.txt
 export FILL_CELLS = $(addsuffix R, $(FILL_CELLS_T)) $(addsuffix SL, $(FILL_CELLS_T))
+
+# Stream the SLVT cells with their LEF, or the GDS writer places them as empty cells without their size
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
