@@ -25,6 +25,10 @@ tb/l1d_tb_l2.sv        L2 and directory model on the four L2 channels
 tb/l1d_tb_ahb.sv       AHB-Lite master with pipelined transfers
 tb/l1d_tb_tap.sv       TAP driver, which also generates ``tck``
 tb/tb.mk               build and run targets
+tb/faults/             planted RTL faults for ``make bench-bad``, one sed
+                       script each
+tb/l1d_bank_tb.sv      testbench of one bank alone (``l1d_bank_tb``), for
+                       bank port rules that the top cannot show
 =====================  =======================================================
 
 The clocks are ``clk`` at the period given by ``+period_ns`` (1.176 ns),
@@ -80,6 +84,33 @@ To repeat one run, give its plusargs:
 ``+show_l2`` prints every L2 message with its edge, and ``+show_core`` every
 accepted access and load response. Edges are numbered from time zero, edge
 ``k`` falling at ``(k + 0.5)`` clock periods. A run stops after eight errors.
+
+To run the testbench on another copy of the RTL, for example one with a
+mutant applied by hand, set ``TB_RTL_DIR`` and give the build its own folder:
+
+.. code-block:: sh
+
+   make bench TB_RTL_DIR=/tmp/mutant/rtl TB_BUILD=build/tb_mutant
+
+``make bench-bad`` shows that checks which the RTL never trips still work. For
+each sed script in ``tb/faults/`` it copies ``rtl/`` into ``build/tb_bad/``,
+applies the script to the file that the script names, builds the testbench
+on the copy and runs the run that the script names. It passes only if the
+error that the script expects is printed, and fails if the script changes
+nothing. Every fault needs its own build of about 7 minutes on one thread, so
+the target is not part of ``make ci``.
+
+``make bench-bank`` builds ``l1d_bank_tb`` into ``build/tb_bank/`` (about
+20 s) and runs it twice. ``+test=reset`` resets an idle bank for four, two
+and three edges and checks after every reset edge that ``mbist_sweeping`` is
+high, that ``fill_ready``, ``prb_ready`` and ``st_credit`` are low while it
+is, and that no valid output is high. It also checks that the sweep ends
+256 to 258 cycles after release and that the ports open after it.
+``+test=zero_mask_store`` makes a line pending with a load miss, stores bytes
+0 to 3 of one word, then sends a store with a zero mask and a store of bytes
+4 to 7 of the same word in consecutive cycles. After the fill the word must
+hold both stores. The bank testbench drives the ports directly, with
+``miss_ready`` and ``wb_ready`` held high and every wake granted.
 
 Reference model
 ---------------
@@ -420,6 +451,17 @@ store_beside_victim               mutant   In banks 0 and 4, twelve rounds: four
                                            in every store queue entry. The store
                                            must be in the line's WbData or stay in
                                            the cache.
+victim_behind_acks                mutant   In bank 2, with the writeback credits
+                                           used up, PrbAcks fill the east hub and
+                                           one waits on the bank's port. A miss
+                                           then evicts a modified line, a probe of
+                                           an absent line gets a PrbAck that waits
+                                           beside the victim's read-out, and loads
+                                           of the four old lines follow. The
+                                           credits come back one every 40 cycles.
+                                           Every probe gets exactly one PrbAck, and
+                                           the victim is requested again only after
+                                           its WbData.
 ================================  =======  ===========================================
 
 Because the testbench cannot override parameters, ``dr09_staging_credits``
@@ -518,31 +560,6 @@ stores to a pending word were lost at the fill. With 6 a miss evicted the
 oldest line while a store to it had looked up but not written, so the WbData
 lacked the store and a later load of the word returned the L2's old data.
 
-The other survivors were judged not observable at the ports of the top, which
-is where the testbench stands:
-
-- A lost reset of the fill buffer's ``fill_ready`` (4) or of the upgrade
-  request (105) differs only in the first cycle of the bank's reset. The bank
-  sees ``rst_n`` for at least two edges, the sweep closes ``fill_ready`` from
-  the second, and the upgrade request drains itself in the second edge while
-  the request port is held in reset.
-- The reset of the replacement bits (8, which is also control mutant 95) is
-  never read: a set's bits are read only when all four ways are valid, and
-  the four allocations that fill a set write all three bits.
-- Bit 21 of the miss record during the sweep (7) lies in the record's tag
-  field, which is read only while the busy bit is set, and the allocation
-  that sets the busy bit writes the whole record.
-- Tag macro 0 enabled in every cycle (26) only adds reads whose data no
-  decision uses.
-- A writeback read started in the cycle that a PrbAck is sent (97) keeps the
-  order on the writeback channel and only moves the WbData one cycle
-  earlier.
-- The ``sq_done_noop`` term of the store forward (104) needs a zero-mask
-  store in the bank's queue, and the west hub never sends one to a bank.
-- The forwarded valid flag at the input of one entry (106) loses only the
-  flag of an older forwarding entry, and at most one entry is marked as the
-  latest store to a word, so only one entry ever forwards.
-
 After the new cases the bank's check caught 26 of 30 over all modules and 15
 of 20 in control logic, one of them by a hang (``build/mut_bank2``). The
 top's check on the same testbench caught 28 of 30 and 18 of 20
@@ -550,6 +567,85 @@ top's check on the same testbench caught 28 of 30 and 18 of 20
 7.5 s for all twelve runs, ``races`` 3.8 s of it, and the figures are
 unchanged (``accesses_per_cycle`` 3.000, ``load_hit_latency`` 6,
 ``fill_beats_per_cycle`` 1.000, ``miss_stream_beats_per_cycle`` 0.577).
+
+The bank's whole sign-off run on the frozen RTL (``build/signoff_bank``)
+left 4, 7, 8 and 26 over all modules and 95 (the same change as 8), 97, 104,
+105 and 106 in control logic. Mutant 97 lets a writeback read-out start in
+the cycle that a PrbAck is loaded onto the bank's writeback port. When the
+channel is stalled for more than about ten cycles, the read-out's first beat
+then overwrites the PrbAck, which is lost. ``victim_behind_acks`` stalls the channel in just that
+way. With 97 applied by hand in a copy of the RTL, the fifth absent line
+never got its PrbAck and ``races`` failed with the L2 not quiet and one
+probe open. The case passes on the RTL.
+
+The other survivors cannot be seen at the ports of the top. Each argument
+below rests on the states that the top can bring the bank into. Mutants 4
+and 104 do change the bank's own outputs, and the bank testbench catches
+both. Applied by hand in a copy of the RTL, 4 made ``+test=reset`` fail with
+``fill_ready`` high while sweeping after the first reset edge, and 104 made
+``+test=zero_mask_store`` read ``2222222200000003`` instead of
+``2222222211111111``, because the store behind the zero-mask store lost the
+valid flags of the older bytes and the fill overwrote them. Both runs pass on
+the RTL.
+
+- Without its reset, ``fill_ready`` (4) takes its running value at the
+  bank's first reset edge and falls at the second, once the sweep has
+  started. It is high for one cycle while ``mbist_sweeping`` is high, which
+  the bank port rules forbid. The east hub's fill queue is reset one edge
+  before the bank, because the bank's reset passes through one more
+  register, so ``fill_valid`` is low in that cycle.
+- Without its reset, the upgrade request (105) can stay set after the
+  bank's first reset edge. At the second edge the miss port, its spare
+  entry, the FillAck slot and the pipeline are already reset and the sweep
+  holds back the merge end, so the request clears itself while the reset
+  still holds ``miss_valid`` low. In functional use the bank always sees at
+  least two reset edges, because the synchronizer holds the core reset for
+  two edges after ``rst_n`` rises and the bank's reset register adds one.
+  No output of the bank changes.
+- The replacement bits of a set (8 and 95) are read only when all four ways
+  are valid, since an invalid way is taken first. After a reset every way is
+  invalid, and every allocation writes the root bit and the bit of its half
+  (ways 0 and 1, or ways 2 and 3). The allocations that fill a set have
+  therefore written all three bits before they are first read. The sweep
+  after MBIST resets them in neither design.
+- The sweep writes bit 21 of every miss record (7) as 1, which lies in the
+  tag field of a record whose busy bit is clear. The tag field is used only
+  when the busy bit is set, by a fill that is accepted or by a store that
+  meets the set's pending line, and the allocation that sets the busy bit
+  writes the whole record. A set whose record has not been written since
+  the sweep holds no valid or pending line.
+- With tag macro 0 enabled in every cycle (26), it is also read in cycles in
+  which no load, store or probe reads the tags, and the sweep writes zeros
+  eight times to each of its words instead of once. Such read data reach the
+  B3 registers only behind a fill, whose decision uses the miss record and
+  the conflict terms alone, and every lookup reads the macro again in its
+  own cycle.
+- The ``sq_done_noop`` term of the store forward (104) needs a store with a
+  zero mask in the bank's queue. The west hub accepts such a store from the
+  core but never queues it, so no bank receives one.
+- The forwarded valid flag gathered from older entries at one entry of the
+  forward chain (106) matters only when two entries of one address are
+  marked as the latest store. A completing store clears the mark of the
+  entry it forwarded from, and the store just ahead of it is taken through
+  the same-address bypass, so at most one entry of an address ever forwards.
+
+With ``victim_behind_acks`` the sign-off check (``--only
+lock,design,bench,mutants -j 3``, output in ``build/tests4_mut_bank``) drew
+the same mutants and caught 26 of 30 over all modules and 16 of 20 in control
+logic. Mutants 97 and 109 count as caught by a hang. On 97 the ``races`` run
+ends only at its watchdog, because the L2 model waits for the lost PrbAck. A
+copy of the configuration with the
+bank testbench added as an extra bench (``build/tests4_mut_bank_extra``) also
+caught 4 (``test=reset``) and 104 (``test=zero_mask_store``), which gives 27
+of 30 and 17 of 20. The design's own testbench alone, which is what counts at
+a release, caught 86.7% and 80.0% in that run. The bank's sign-off
+configuration does not list the bank testbench yet. It needs an
+``[[extra_bench]]`` entry with top ``l1d_bank_tb``, the file
+``tb/l1d_bank_tb.sv`` and the plusargs ``+test=reset`` and
+``+test=zero_mask_store``. With the new case ``make bench`` took 7.1 s for
+all twelve runs (``races`` 3.8 s), against 8.1 s just before on the same busy
+machine, and the figures are unchanged. The case adds about 1 us of simulated
+time to ``races``.
 
 Results
 -------
@@ -635,9 +731,29 @@ planted in a data macro under the workload, and a wrong expected macro in
 The new cases were seen to fail on their mutants: ``held_requests_full_address``
 on the stuck spare address bit (a load returned another line's data) and
 ``victim_after_hits`` on the missing replacement update (the line hit last
-was the victim). The L2 model's new checks, a WbData after a request for its
-line and a link fall after a run with the cache not empty, have not yet been
-seen to fail on a bad input, because the RTL never made either.
+was the victim).
+
+The RTL never makes the two protocol errors that the L2 model checks last,
+so ``make bench-bad`` plants one fault for each (``build/tests4_bad``, on the
+frozen RTL). Both were caught.
+
+=======================  ======================================  ===============================
+fault                    planted change                          first error of the L2 model
+=======================  ======================================  ===============================
+request_for_victim       a miss that evicts a modified line      ``WbData for line 0002000003
+                         requests the victim's line instead of   after a request for it``
+                         its own, ahead of the victim's WbData   (``miss_stream``)
+start_with_lines         MBIST starts whether or not the banks   ``the link fell after an MBIST
+                         are empty                               run with line 0000100200
+                                                                 granted to the cache``
+                                                                 (``mbist_all``)
+=======================  ======================================  ===============================
+
+In ``mbist_all`` the testbench's own check of the refused start failed first
+on that fault, and the L2 model's check followed at the link's fall. The
+target itself was seen to fail on a script that matched nothing in its file
+and on one that changed only the file's title comment (``miss_stream``
+passed, so the expected error was missing).
 
 What is not checked: the counters' wrap, the exact cycles of the initial
 credits, ``dr09_staging_credits`` at a staging depth other than the built

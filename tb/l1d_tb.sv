@@ -1776,6 +1776,74 @@ module l1d_tb;
     case_end("store_beside_victim");
   endtask
 
+  // A victim's read-out and a PrbAck that wait together for a stalled writeback channel
+  task automatic victim_behind_acks();
+    int bank;
+    int set;
+    line_addr_t lines[4];
+    line_addr_t newcomer;
+    line_addr_t absent[5];
+    logic [31:0] tag;
+    longint fills_before;
+    int tickets[$];
+    int victims;
+    case_begin("victim_behind_acks");
+    bank = 2;
+    set = 12;
+    empty_set(bank, set);
+    tag = fresh_tag();
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = make_line(bank, set, tag + 32'(k) * 32'h100);
+      make_resident(lines[k], 1);
+    end
+    newcomer = make_line(bank, set, tag + 32'h400);
+    for (int k = 0; k < 5; k++) absent[k] = make_line(bank, k + 1, fresh_tag());
+
+    // Use up the writeback credits
+    u_l2.hold_wb_credits = 1;
+    u_l2.wb_credits_released = 0;
+    while (u_l2.wb_room > 0) begin
+      u_l2.queue_probe(make_line(7, 30, fresh_tag()), PRB_INV);
+      u_l2.wait_quiet(2000);
+    end
+
+    // Fill the hub with PrbAcks and leave one on the bank's port
+    for (int k = 0; k < 4; k++) u_l2.queue_probe(absent[k], PRB_INV);
+    cycles(60);
+
+    // Evict a modified line, whose WbData must wait for the channel
+    fills_before = u_l2.fills_delivered;
+    tickets.push_back(u_core.push_load(0, {newcomer, 3'd0, 3'd0}));
+    while (u_l2.fills_delivered == fills_before) @(posedge clk);
+    cycles(40);
+
+    // A probe whose PrbAck waits beside the victim, and loads that bring the victim back
+    u_l2.queue_probe(absent[4], PRB_INV);
+    cycles(30);
+    for (int k = 0; k < 4; k++) tickets.push_back(u_core.push_load(k % 2, {lines[k], 3'd1, 3'd0}));
+
+    // Release the credits one at a time, each beat waiting 40 cycles on the channel
+    for (int n = 0; n < 8; n++) begin
+      u_l2.wb_credits_released = 1;
+      cycles(40);
+    end
+    u_l2.hold_wb_credits = 0;
+    foreach (tickets[k]) wait_ticket(tickets[k]);
+    settle();
+    for (int k = 0; k < 5; k++) begin
+      check(count_events(EV_PRBACK, absent[k]) == 1,
+            $sformatf("victim_behind_acks: %0d PrbAck for absent line %h", count_events(EV_PRBACK, absent[k]), absent[k]));
+    end
+    victims = 0;
+    for (int k = 0; k < 4; k++) begin
+      longint written;
+      written = first_event(EV_WBDATA, lines[k]);
+      if (written >= 0 && last_event(EV_GETS, lines[k]) > written) victims++;
+    end
+    check(victims >= 1, "victim_behind_acks: no modified line was written back and then requested again");
+    case_end("victim_behind_acks");
+  endtask
+
   task automatic test_races();
     dr01_byte_stores_one_word();
     dr01_store_before_fill();
@@ -1799,6 +1867,7 @@ module l1d_tb;
     invalid_way_first();
     stores_to_pending_word();
     store_beside_victim();
+    victim_behind_acks();
     final_flush();
   endtask
 

@@ -80,6 +80,7 @@ module l1d_tb_l2
   longint req_credit_due[$];
   longint wb_credit_due[$];
   bit hold_wb_credits = 0;
+  int wb_credits_released = 0;
   bit hold_req_credits = 0;
   bit req_credit_sent = 0;
   bit wb_credit_sent = 0;
@@ -428,6 +429,8 @@ module l1d_tb_l2
       // Return credits
       if (!hold_req_credits) drive_req_credit = pulse_due(req_credit_due, now);
       if (!hold_wb_credits) drive_wb_credit = pulse_due(wb_credit_due, now);
+      else if (wb_credits_released > 0) drive_wb_credit = pulse_due(wb_credit_due, now);
+      if (hold_wb_credits && drive_wb_credit) wb_credits_released--;
     end
     req_credit_sent = drive_req_credit;
     wb_credit_sent = drive_wb_credit;
