@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after the first global placement; the RTL ties scan_out low"
+
+# The bank alone, for port rules that the top's bench cannot reach (a fill_ready through reset, a zero-mask store)
+[[extra_bench]]
+top = "l1d_bank_tb"
+files = ["tb/l1d_bank_tb.sv"]
+plusargs = ["+test=reset", "+test=zero_mask_store"]
