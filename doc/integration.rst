@@ -110,10 +110,48 @@ TAP as the interface specification describes.
 Grid note
 ---------
 
-The grid note is handed over with the views. It gives the strap layers of
-each level (M1 and M2 rails, M5 and M6 straps in the banks, M7, M8 and M9
-straps in the top), their widths and pitches, the offset of the M9 straps
-from the block origin, and the worst static IR drop of each level with its
-location. The static drop is budgeted at 1.6% in the top and 0.8% in the
-bank, at the power of the peak workload. The pitches, the offset and the
-measured drops come from the sign-off run and are filled in then.
+The static drop is budgeted at 1.6% in the top (bumps to bank pins) and 0.8%
+in the bank (bank pins to cells), at the power of the peak workload. Widths
+and pitches are in um, and a pair is a VDD strap and a VSS strap side by
+side, VDD first.
+
+=====  =====  ==========  =====  ================  ==========================================
+level  layer  direction   width  pitch             use
+=====  =====  ==========  =====  ================  ==========================================
+bank   M1,M2  horizontal  0.018  0.54 (rails)      cell rows
+bank   M5     vertical    0.12   5.4 (pairs, 2.58  whole bank, from 1.2; over the SRAMs a
+                                 apart)            further strap every 1.08
+bank   M6     horizontal  0.288  10.8 (pairs,      the bank's supply pins, from 2.7
+                                 5.112 apart)
+top    M5     vertical    0.12   5.4 (pairs,       hubs, margins and channels
+                                 0.072 apart)
+top    M6     horizontal  0.288  5.4 (pairs,       hubs, margins and channels
+                                 0.096 apart)
+top    M7     vertical    0.544  10.944 (pairs,    twelve pairs per bank column, the first
+                                 0.416 apart)      1 um inside the bank
+top    M8     horizontal  2.0    6.25 (pairs,      bump straps
+                                 1.125 apart)
+top    M9     vertical    2.0    6.25 (pairs,      bump straps and the block's supply pins;
+                                 1.125 apart)      the first VDD strap is centred 23.438 um
+                                                   from the block's west edge
+=====  =====  ==========  =====  ================  ==========================================
+
+The bank's abstract writes each M6 supply strap as pieces one M7 pitch long,
+centred on the top's M7 pairs, so that the IR solver spreads each bank's
+current over the crossings (``doc/top_floorplan.rst``).
+
+=====  ====  ==================================  ==========================================  =============
+level  net   worst drop                          place                                       run
+=====  ====  ==================================  ==========================================  =============
+bank   VDD   0.50% (3.48 mV)                     SRAM ``u_tag1.u_macro`` (56.986, 34.464)    signoff_bank
+bank   VSS   0.55% (3.83 mV)                     SRAM ``u_missrec.u_macro`` (63.628, 83.712) signoff_bank
+top    VDD   0.60% (4.18 mV); at the bank pins   ``clkbuf_leaf_26_clk`` in the west hub       signoff_top
+             0.48% (3.38 mV)                     (14.202, 192.510); ``u_bank5``
+top    VSS   0.67% (4.69 mV); at the bank pins   ``clkbuf_leaf_168_clk`` in the north-east    signoff_top
+             0.40% (2.80 mV)                     margin (604.638, 271.620); ``u_bank5``
+=====  ====  ==================================  ==========================================  =============
+
+Places are in um from the level's own origin. The drops of the two levels
+add: the worst of each level sum to 1.09% on VDD and 1.22% on VSS, against
+2.4% (``make signoff_targets``). The bank runs are those of commit
+``7d5574d``, and the top run that of commit ``5dd7b0f``.

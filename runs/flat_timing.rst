@@ -152,6 +152,38 @@ its own registers. The worst of them::
 
 The reports are ``build/flat_timing/MODE_CORNER.rpt`` of that run.
 
+Rebuilt top grid and SLVT swap
+------------------------------
+
+Run ``flat-eco`` (``make flat_timing NUM_CORES=2 FLAT_OUT=build/flat_timing_s4
+SIGNOFF_TOP_OUT=build/signoff_top_eco1``) read the top of commit ``abb8f2f``
+(denser M8 and M9, split bank pins, SLVT swap) as extracted by sign-off in
+run ``signoff_top_eco1``, whose layout the whole run of commit ``5dd7b0f``
+rebuilt unchanged but for the GDS, with the bank of ``build/signoff_bank``
+(commit ``7d5574d``).
+
+=================  ================  ================  =============
+mode, check        all paths (ps)    failing ends      register paths
+=================  ================  ================  =============
+func setup, SS     -34.6             142 (TNS -2,067)  +15.3
+func hold, SS      -8.3              5 (TNS -17.5)     +31.6
+func hold, FF      -22.8             402 (TNS -3,294)  +9.9
+shift setup, SS    +4,753.9          0                 +4,866.0
+shift hold, SS     -8.3              5                 +31.6
+shift hold, FF     -22.8             402               +9.9
+mbist setup, SS    -34.6             142               +15.3
+mbist hold, SS     -8.3              5                 +31.6
+mbist hold, FF     -22.8             402               +9.9
+=================  ================  ================  =============
+
+Register paths across the hierarchy meet setup by 15.3 ps and hold by 9.9 ps
+at FF in every mode. The misses are again port paths counted from the mean
+arrival over every register, banks included::
+
+    u_west_hub.u_load1.resp_data_q[42] -> core_ld1_resp_data[42]      setup SS  -34.6
+    l2_prb_addr[9] -> u_east_hub.u_probe.in_addr_q[9]                 hold FF   -22.8
+    l2_fill_data[182] -> u_east_hub.u_fill.port_beat_q[182]           hold FF   -22.6
+
 Not run
 -------
 

@@ -185,3 +185,10 @@ can reject a net and an instance of one name in the same module.
 Neither check uses timing, so hold on the chains and the lockup latch is
 left to the timing runs of the shift mode. The capture cycle of scan, the TAP beyond its
 reset, and resets asserted in the middle of traffic are not covered here.
+
+After the top's grid was rebuilt and the SLVT swap added (commit ``abb8f2f``),
+``gate_scan_top`` and ``gate_reset_top`` were run on the top's new
+``6_final.v`` of 04:14 (run ``gate-eco``, sha256 ``ef8f7a097066``) with the same
+bank netlist. All 36 chains shift intact with the lengths above, no control
+output is unknown after reset, and the link rises 261 cycles after release.
+The bad cases were not run again on this netlist.

@@ -141,13 +141,39 @@ top-twocalls      second repair call with 20 ps,       not run  not run        3
                   bank views of 22:38
 top-resetor       RTL 8dc7f4f                          -0.7     -182.4, 715    350-626     -174.0, 360          +13.0, 0                +10.3              not run
 top-resetor-m45   second call with 45 ps               -0.7     -182.4, 715    350-626     -174.0, 360          +12.4, 0                +10.3              +9.8 / +9.8
+top-grid24        M8 and M9 every 6.25 um, 24 M7       not run  not run        not kept    -142.4 (flow)        stopped, 641 router     not run            not run
+                  pairs per bank column                                                                  violations
+top-grid          commit 98e6e5d: M8 and M9 every      not run  not run        414-680     -188.5, 212          +22.6, 0                +9.3               -8.8 / +7.8 
+                  6.25 um, split bank supply pins
+top-eco           commit abb8f2f: SLVT swap on the     not run  not run        414-680     -188.5, 212          +22.6, 0                +9.3               +19.0 / +7.8
+                  path to u_bank4/fill_data[24]
 ================  ===================================  =======  =============  ==========  ===================  ======================  =================  ============
 
 The tree column gives the tree builder's range of latency at SS, bank pins
 included, before repair. The sign-off column gives setup and hold, the worst
 over the three modes and corners. ``top-margin25`` and ``top-twocalls`` were
 built from the placement of ``top-strips`` and of the 22:38 bank views in turn.
-GRT and final figures are own unless marked.
+GRT and final figures are own unless marked. ``top-grid24`` and ``top-grid``
+come from the IR fix in ``l1d_top_ir.rst``. The detailed route of
+``top-grid24`` stayed at 641 violations, 634 of them shorts between signal
+wires on M7 where vertical buses cross the spine near x = 254 um, from its
+second round to its eighth, and was stopped; with twelve M7 pairs the router
+ended clean.
+
+The whole run of ``top-grid`` (run ``signoff_top_grid``, stopped after its
+slack, IR and mutant checks) missed setup on one endpoint::
+
+    FAIL  slack        70 of 72 items passed, 658 s
+            fail setup/func/SS: -0.00876 ns (at least 0), u_east_hub.u_fill.out_beat_q[24]$_SDFF_PP0_/QN
+                 to u_bank4/fill_data[24]; 1 of 16914 endpoints miss, by 0.00876 ns in all
+
+The flow's own final report gave that path +26.6 ps. Both read nearly the
+same parasitics (32.1 and 31.6 fF on the last net), but sign-off's delays are
+larger at each of its 16 stages and its launch clock arrives 10 ps later. The
+path runs 500 um from the east hub to the south-west bank through 14
+repeaters. The step after the routed repair (``top-eco``) swapped its 16 data
+cells to SLVT: the flow then times it at +128.2 ps, and its worst setup slack
+stays +22.3 ps and hold +10.5 ps. No hold swap was taken back.
 
 The trial detailed route of ``top-nocures`` was run on its global routes to
 learn the router's time on this floorplan. It went from 10,788 violations in

@@ -40,6 +40,9 @@ top-routed   same, repair on the extracted routes (sign-off slack)     -11.5    
 top-res-m45  RTL 8dc7f4f, second routed repair at 45 ps (sign-off)     +9.8      0         +9.8   28 edges  0    not kept
 bank-pass    same layout, bench with the survivor cases: PASS          +105.1    0         +12.5  0         0    6,893
 top-whole    top-res-m45 whole run, stopped in DRC (sign-off)          met       0         met    28 edges  0    not kept
+top-grid     M8 and M9 every 6.25 um, split bank pins (sign-off)       -8.8      -8.8      +7.8   9 edges   0    not kept
+top-eco      same, SLVT swap on the failed path (sign-off)             +19.0     0         +7.8   9 edges   0    not kept
+top-pass     top-eco streamed with the SLVT LEF, whole run: PASS       +19.0     0         +7.8   9 edges   0    not kept
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
@@ -49,7 +52,7 @@ placement), ``l1d_bank_ci_path.rst`` (times of the bank's CI steps) and
 placement, with the global route check of each run), ``l1d_bank_routing.rst``
 and ``l1d_top_routing.rst`` (trees, routing, GDS and the runs that closed
 them), ``gate_simulation.rst`` (scan shift and four-state reset) and
-``flat_timing.rst``. Each names the runs of
+``flat_timing.rst`` and ``l1d_top_ir.rst`` (the top's IR drop and its grid). Each names the runs of
 its rows. The top's rows time the top with the bank's SS abstract, hold at SS,
 and their area is the top's own cells without the banks.
 
