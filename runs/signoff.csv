@@ -19,3 +19,24 @@ l1d_bank,setup_slack_ns,0.105145
 l1d_bank,synth_cells,15443
 l1d_bank,timed_endpoints,34262
 l1d_bank,wire_length_um,210677
+l1d_top,bench_accesses_per_cycle,3
+l1d_top,bench_cycles,5662
+l1d_top,bench_fill_beats_per_cycle,1
+l1d_top,bench_load_hit_latency,6
+l1d_top,bench_load_replays_per_cycle,0
+l1d_top,bench_miss_stream_beats_per_cycle,0.577
+l1d_top,bench_workload_end_ns,6650.9
+l1d_top,bench_workload_start_ns,3038.2
+l1d_top,cell_area_um2,6832.64
+l1d_top,core_area_um2,191508
+l1d_top,die_area_um2,193514
+l1d_top,excepted_endpoints,13122
+l1d_top,exceptions,13
+l1d_top,hold_slack_ns,0.007755
+l1d_top,max_delays_ns,31.176
+l1d_top,period_ns,1.176
+l1d_top,power_mw,322.892
+l1d_top,setup_slack_ns,0.019012
+l1d_top,synth_cells,24701
+l1d_top,timed_endpoints,52767
+l1d_top,wire_length_um,1.65759e+06

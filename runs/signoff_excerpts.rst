@@ -254,3 +254,66 @@ report (the instance total and the drops), as it must; the top's drop is the
     IR drop VDD of both levels     not measured                   -                      FAIL  (a level's drop is not known)
     IR drop VSS of both levels     not measured                   -                      FAIL  (a level's drop is not known)
     top targets: 6 failing
+
+Top signed off
+--------------
+
+The bank's whole run was repeated on commit ``7d5574d`` into
+``build/signoff_bank`` (``signoff run signoff/l1d_bank.toml -j 4``, 48
+minutes), on the same layout as ``signoff_bank_pass``, and ended in SIGNOFF
+PASS with its record check passing (22 of 22 figures within 2%).
+
+The top was then judged whole on commit ``5dd7b0f`` (``signoff run
+signoff/l1d_top.toml -j 13 --record --out build/signoff_top``, 80 minutes), on
+the layout with the M8 and M9 straps every 6.25 um, the bank pins split by
+M7 pitch and the SLVT swap (``l1d_top_ir.rst``, ``l1d_top_routing.rst``), and
+with ``build/signoff_bank`` as its level below. The record check wrote the
+top's row to ``runs/signoff.csv``::
+
+    signoff 1.6d: l1d_top (block, asap7); logs in /var/cache/cudweed-build/signoff_top
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 116 s
+    PASS  bench        17 of 17 items passed, 136 s
+    PASS  structure    7 of 7 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 255 s
+    PASS  placement    4 of 4 items passed, 320 s
+    PASS  crossings    11 of 11 items passed, 323 s
+    PASS  rtl          6 of 6 items passed, 391 s
+    PASS  equiv        6 of 6 items passed, 411 s
+    PASS  parasitics   3 of 3 items passed, 788 s
+    PASS  electrical   19 of 19 items passed, 789 s
+    PASS  slack        72 of 72 items passed, 796 s
+    PASS  corners      14 of 14 items passed, 798 s
+    PASS  gatesim      24 of 24 items passed, 843 s
+    PASS  grid         7 of 7 items passed, 1024 s
+    PASS  power        5 of 5 items passed, 1043 s
+    PASS  macros       7 of 7 items passed, 1053 s
+    PASS  mutants      2 of 2 items passed, 1098 s
+    PASS  lvs          7 of 7 items passed, 1712 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  ir           2 of 2 items passed, 1972 s
+            note: static, with ideal supplies: VDD at the 360 points of power.sources; VSS at the 345 points of power.sources
+    PASS  exceptions   3 of 3 items passed, 2167 s
+    PASS  clocks       33 of 33 items passed, 2168 s
+    PASS  constrained  26 of 26 items passed, 2168 s
+    PASS  sdc          31 of 31 items passed, 2172 s
+    PASS  routing      6 of 6 items passed, 2883 s
+    PASS  drc          3 of 3 items passed, 4769 s
+            note: the deck ran on 397 of the die's 1984 windows; --seed draws others
+            note: 387179 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l1d_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Selected figures of the same run: power 322.9 mW (302.3 mW in the eight
+banks), setup +19.0 ps at SS (``u_east_hub.u_fill.out_beat_q[163]`` to
+``u_bank0/fill_data[163]``), hold +7.8 ps at FF, IR drop 0.60% on VDD and
+0.67% on VSS, 397 of the 1,984 DRC windows checked with no marker beyond the
+stock rules, mutants 28 of 30 and 18 of 20, coverage 98.7% of lines and
+96.7% of branches.

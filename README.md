@@ -9,19 +9,20 @@ with MBIST and scan under an IEEE 1149.1 TAP.
 
 <img src="doc/images/l1d_bank_routed.png" width="260" alt="routed bank"> <img src="doc/images/l1d_top_routed.png" width="430" alt="routed top">
 
-The block is **not signed off**. Both levels are routed to GDS at full size
-(eight bank instances, 80 SRAM macros), and the sign-off command has run
-on each. The bank is signed off: its whole run on commit `727e95c`
-(`signoff_bank_pass`) ends in SIGNOFF PASS. The top's whole run fails on its
-IR drop from the bumps and on the TAP port budgets (since mended in the
-constraints), and was stopped before its DRC had finished, so it has no
-verdict. Every open item is listed in `signoff/pending`.
+Both levels are signed off by the sign-off command at full size (eight bank
+instances, 80 SRAM macros). The bank's whole run on commit `7d5574d`
+(`signoff_bank`) and the top's whole run on commit `5dd7b0f` (`signoff_top`,
+which reads that bank run as its level below) both end in SIGNOFF PASS. Three
+targets that the command does not measure are still missed: the routed
+bank's utilization and the instance counts of each level against the plan
+(see below and `signoff/pending`).
 
 ## Targets and results
 
-Figures come from the layouts and whole runs of commit `f84d77e`, the
-bank's passing run on commit `727e95c` and the bench of that commit. The run that made each is
-named; the run records are in `runs/`.
+Figures come from the whole runs `signoff_bank` (commit `7d5574d`, the bank
+layout of commit `727e95c`) and `signoff_top` (commit `5dd7b0f`), and from
+the bench of that commit. The run that made each is named; the run records
+are in `runs/`, and the report excerpts in `runs/signoff_excerpts.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -29,64 +30,68 @@ named; the run records are in `runs/`.
 | fill beats per cycle, 8 banks | 1.0 | 1.000 | bench `test=fill_burst` |
 | load hit latency | at most 7 cycles | 6 | bench `test=workload` |
 | sustained miss stream, clean and dirty victims | recorded | 0.577 beats per cycle | bench `test=miss_stream` |
-| bank setup and hold, every mode and corner | met at 1.176 ns | setup +105.1 ps at SS, hold +12.5 ps at FF | `signoff_bank` (whole run) |
-| top setup and hold, every mode and corner | met at 1.176 ns | met in all 72 items; setup +9.8 ps at SS, hold +9.8 ps | `signoff_top` (whole run), `top-resetor-m45` |
-| flat timing, register paths across both levels | met | setup +8.7 ps at SS, hold +9.8 ps at FF, every mode; port paths -24.4 ps (counted from a mean that includes the banks) | `flat-final` |
+| bank setup and hold, every mode and corner | met at 1.176 ns | setup +105.1 ps at SS, hold +12.5 ps at FF | `signoff_bank` |
+| top setup and hold, every mode and corner | met at 1.176 ns | setup +19.0 ps at SS, hold +7.8 ps at FF, all 72 items | `signoff_top` |
+| flat timing, register paths across both levels | met | setup +15.3 ps at SS, hold +9.9 ps at FF, every mode; port paths -34.6 ps (counted from a mean that includes the banks) | `flat-eco` |
 | bank IR drop | at most 0.8% | 0.50% VDD, 0.55% VSS | `signoff_bank` |
-| top IR drop, from the bumps | at most 1.6% | 6.41% VDD, 7.57% VSS, worst at the bank instances | `signoff_top` |
-| DRC, LVS, router violations | clean | bank clean (DRC samples 36 of 143 windows a run; 4 draws run); top LVS and router clean, DRC not finished (119 of 397 windows when the run was stopped) | `signoff_bank_pass`, `drc-seeds`, `signoff_top` |
-| partition utilization | 54% | 53.9% placed, 55.3% routed | `signoff_bank` |
-| bank instances | about 24,000 | 20,878 routed, without fill | `signoff_bank` |
-| top outline | about 2:1 | 617.3 x 313.5 um, 1.97:1 | `top-resetor-m45` |
-| channels between partitions | at most 12 um | 10.15 um, spine 11.88 um | `top-resetor-m45` |
-| placed instances in all | about 208,000 | 228,086 with taps, 200,040 without (top 61,062 + 8 x 20,878) | `top-resetor-m45`, `signoff_bank` |
-| SLVT share | at most 25% | 0% (RVT and LVT only) | `signoff_targets` |
-| scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 and 1,576; all shift intact | `gate-final2` |
-| four-state reset | no control output unknown | none unknown, link up 261 cycles after release | `gate-final2` |
+| top IR drop, from the bumps | at most 1.6% | 0.60% VDD, 0.67% VSS; both levels 1.09% and 1.22% against 2.4% | `signoff_top`, `signoff_targets` |
+| DRC, LVS, router violations | clean | clean at both levels; DRC samples 36 of the bank's 143 windows (4 draws run) and 397 of the top's 1,984 | `signoff_bank`, `drc-seeds`, `signoff_top` |
+| partition utilization | 54% | 53.9% placed, 55.3% routed (missed) | `signoff_bank`, `signoff_targets` |
+| bank instances | about 24,000 | 19,086 placed, without fill and taps (missed) | `signoff_targets` |
+| top outline | about 2:1 | 617.3 x 313.5 um, 1.97:1 | `signoff_targets` |
+| channels between partitions | at most 12 um | 10.15 um, spine 11.88 um | `signoff_targets` |
+| placed instances in all | about 208,000 | 198,284 without fill and taps (top 45,596, missed against about 16,000, + 8 x 19,086) | `signoff_targets` |
+| SLVT share | at most 25% | 0.01% (16 cells of the top, swapped after routing) | `signoff_targets` |
+| scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 and 1,576; all shift intact | `gate-eco` |
+| four-state reset | no control output unknown | none unknown, link up 261 cycles after release | `gate-eco` |
 | MBIST on the final netlist | faults found at their address | passes in sign-off's gate-level runs at both levels | `signoff_bank`, `signoff_top` |
-| mutants caught (all, control) | 85%, 70% | bank 86.7%, 75% (26 of 30, 15 of 20); top 93.3%, 90% (28 of 30, 18 of 20) | `mut_bank2`, `mut_top2` |
-| coverage, lines and branches | 90% | bank 98.6%, 97.8%; top 98.7%, 96.5% | `make ci` |
+| mutants caught (all, control) | 85%, 70% | bank 86.7%, 75% (26 of 30, 15 of 20); top 93.3%, 90% (28 of 30, 18 of 20) | `signoff_bank`, `signoff_top` |
+| coverage, lines and branches | 90% | bank 98.6%, 98.1%; top 98.7%, 96.7% | `signoff_bank`, `signoff_top` |
 | protocol models | pass | message model and three pipeline configurations pass | `make model` |
+| grid note | strap layers, pitches, worst drop and place | in `doc/integration.rst` | `signoff_bank`, `signoff_top` |
 
 ## Closed and open
 
 Closed: the specification, interface and review table, the RTL of both
 levels, the testbench, constraints for the three modes, both levels from
 synthesis to GDS with the bank's abstract, the bumps and the power grid, the
-bank's whole sign-off run (PASS), the top's whole run up to its DRC, flat
-timing, the scan shift and four-state reset simulations, and the own target
-checks. Coverage runs in CI at both levels. `make signoff` holds every step;
-its steps were run one by one this time, not as one command from a clean
-checkout.
+whole sign-off runs of both levels (SIGNOFF PASS), flat timing, the scan
+shift and four-state reset simulations, and the own target checks. Coverage
+runs in CI at both levels.
+
+The top's first whole run failed on IR drop (6.41% and 7.57%). M8 and M9 now
+carry a pair of 2 um straps every 6.25 um, and the bank's abstract writes its
+M6 supply pins in pieces centred on the top's M7 straps, because the IR
+solver takes a block's current at the centre of each pin shape
+(`runs/l1d_top_ir.rst`). One bus path then missed setup by 8.8 ps in
+sign-off's timing, and a scripted step after the routed repair swaps the
+cells of each listed failing path to SLVT (`runs/l1d_top_routing.rst`).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's IR drop from the bumps: 6.41% on VDD and 7.57% on VSS against
-  1.6%, worst at the bank instances (44.9 mV at `u_bank1`). The grid over
-  the banks (M7 straps and V6 cuts onto the banks' M6 pins) needs more
-  straps and cuts, and the top's own cells reach 2.8%.
-- The top's levels check reads the bank run that the top was judged with
-  (`signoff_bank`), which was OPEN on mutants. The bank's PASS came in a
-  later run (`signoff_bank_pass`), against which the top has not been run.
-- The top's DRC: its whole run draws 397 windows of the die and had checked
-  119 when it was stopped, about three hours short of the end. Its mutants,
-  levels and record checks were not reached; the mutants were judged apart
-  (`mut_top2`), and `runs/signoff.csv` has no row of the top yet.
-- The TAP port delays (`tdi`, `tms`, `tdo`) failed the sdc check of the
-  top's whole run, because they counted from `tck` itself rather than the
-  mean arrival at its registers. The constraints now use the mean arrival,
-  and the sdc check passes on the same layout (`sdc_top_fix`); the whole run
-  has not been repeated.
-- The routed bank is at 55.3% utilization against 54%, because the clock
-  tree, hold buffers and SRAM clock buffers added 1.4 points to the placed
-  53.9%.
-- The top's own logic has 47,272 placed instances without taps against about
+- The routed bank is at 55.3% utilization against 54 +/- 0.5%, because the
+  clock tree, hold buffers and SRAM clock buffers added 1.4 points to the
+  placed 53.9%. Meeting it means a larger bank outline and a new top.
+- The top's own logic has 45,596 placed instances without taps against about
   16,000 planned, most of them repeaters on the 500 um buses, and the bank
-  20,878 against about 24,000.
-- The sign-off DRC samples 36 of the 143 windows of a die per run. Four
-  draws were run on the bank; the rest of each die is not checked. ASAP7 has
-  no LVS deck: the LVS check traces metal and vias to the cells' pins and
-  extracts no device.
+  19,086 against about 24,000. The total, 198,284, is within 5% of the
+  208,000 planned.
+
+Also not done or not checked:
+
+- `make signoff` holds every step, but has not been run as one command from a
+  clean checkout; its steps were run one by one as the run records name.
+- The sign-off DRC samples windows of each die (36 of 143 for the bank, 397
+  of 1,984 for the top); the rest is not checked. ASAP7 has no LVS deck: the
+  LVS check traces metal and vias to the cells' pins and extracts no device.
+- Flat timing's port paths miss by up to 34.6 ps, because they count from the
+  mean clock arrival over every register, banks included; the top's own
+  sign-off judges the ports against its own registers and passes.
+- The bank-alone testbench (`make bench-bank`) is counted in the bank's
+  coverage and mutant checks from commit `44f2d22`; the bank's whole run with
+  it is recorded in `runs/signoff_excerpts.rst` once it has finished.
+- Six bank mutants survive and are argued unreachable from the top's ports in
+  `doc/verification.rst`.
 
 ## RTL freeze
 
@@ -119,6 +124,8 @@ which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: bench, coverage, design and lock at both levels, mutants at the top, the bank through placement with its floorplan check, the target checks' bad cases, equivalence and views, the top's synthesis, and the early sign-off of both levels |
 | `make bench` | the testbench's runs on the RTL |
+| `make bench-bank` | the bank-alone testbench's runs |
+| `make bench-bad` | the testbench on copies of the RTL with planted faults, each of which must be caught (about 15 minutes) |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make l1d_bank_final`, `make l1d_top_gds` | each level to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off runs, flat timing, the target checks and the gate-level simulations, outside CI (see `doc/signoff_flow.rst`) |
