@@ -317,3 +317,20 @@ banks), setup +19.0 ps at SS (``u_east_hub.u_fill.out_beat_q[163]`` to
 0.67% on VSS, 397 of the 1,984 DRC windows checked with no marker beyond the
 stock rules, mutants 28 of 30 and 18 of 20, coverage 98.7% of lines and
 96.7% of branches.
+
+The bank-alone testbench then joined the bank's coverage and mutant checks
+(commit ``44f2d22``), and the bank was judged whole once more on that commit
+(``signoff run signoff/l1d_bank.toml -j 3 --out build/signoff_bank_extra``,
+67 minutes, run ``signoff_bank_extra``)::
+
+    PASS  bench        15 of 15 items passed, 2195 s
+    PASS  coverage     3 of 3 items passed, 2841 s
+    PASS  drc          3 of 3 items passed, 3564 s
+    PASS  mutants      2 of 2 items passed, 3988 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS l1d_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its mutant check caught 27 of 30 over all modules and 17 of 20 in control
+logic (26 and 15 before), and its coverage is 99.0% of lines and 98.4% of
+branches.
+

@@ -20,8 +20,9 @@ bank's utilization and the instance counts of each level against the plan
 ## Targets and results
 
 Figures come from the whole runs `signoff_bank` (commit `7d5574d`, the bank
-layout of commit `727e95c`) and `signoff_top` (commit `5dd7b0f`), and from
-the bench of that commit. The run that made each is named; the run records
+layout of commit `727e95c`), `signoff_bank_extra` (commit `44f2d22`, the same
+layout with the bank-alone testbench) and `signoff_top` (commit `5dd7b0f`),
+and from the bench of those commits. The run that made each is named; the run records
 are in `runs/`, and the report excerpts in `runs/signoff_excerpts.rst`.
 
 | target | required | measured | run |
@@ -45,8 +46,8 @@ are in `runs/`, and the report excerpts in `runs/signoff_excerpts.rst`.
 | scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 and 1,576; all shift intact | `gate-eco` |
 | four-state reset | no control output unknown | none unknown, link up 261 cycles after release | `gate-eco` |
 | MBIST on the final netlist | faults found at their address | passes in sign-off's gate-level runs at both levels | `signoff_bank`, `signoff_top` |
-| mutants caught (all, control) | 85%, 70% | bank 86.7%, 75% (26 of 30, 15 of 20); top 93.3%, 90% (28 of 30, 18 of 20) | `signoff_bank`, `signoff_top` |
-| coverage, lines and branches | 90% | bank 98.6%, 98.1%; top 98.7%, 96.7% | `signoff_bank`, `signoff_top` |
+| mutants caught (all, control) | 85%, 70% | bank 90%, 85% (27 of 30, 17 of 20, with the bank-alone testbench); top 93.3%, 90% (28 of 30, 18 of 20) | `signoff_bank_extra`, `signoff_top` |
+| coverage, lines and branches | 90% | bank 99.0%, 98.4%; top 98.7%, 96.7% | `signoff_bank_extra`, `signoff_top` |
 | protocol models | pass | message model and three pipeline configurations pass | `make model` |
 | grid note | strap layers, pitches, worst drop and place | in `doc/integration.rst` | `signoff_bank`, `signoff_top` |
 
@@ -88,8 +89,9 @@ Also not done or not checked:
   mean clock arrival over every register, banks included; the top's own
   sign-off judges the ports against its own registers and passes.
 - The bank-alone testbench (`make bench-bank`) is counted in the bank's
-  coverage and mutant checks from commit `44f2d22`; the bank's whole run with
-  it is recorded in `runs/signoff_excerpts.rst` once it has finished.
+  coverage and mutant checks from commit `44f2d22`. The bank's whole run on
+  that commit (`signoff_bank_extra`) also ends in SIGNOFF PASS; the top's
+  levels check read the run of `7d5574d`, on the same GDS and RTL.
 - Six bank mutants survive and are argued unreachable from the top's ports in
   `doc/verification.rst`.
 
