@@ -40,10 +40,16 @@ top-routed   same, repair on the extracted routes (sign-off slack)     -11.5    
 top-res-m45  RTL 8dc7f4f, second routed repair at 45 ps (sign-off)     +9.8      0         +9.8   28 edges  0    not kept
 bank-pass    same layout, bench with the survivor cases: PASS          +105.1    0         +12.5  0         0    6,893
 top-whole    top-res-m45 whole run, stopped in DRC (sign-off)          met       0         met    28 edges  0    not kept
+bank-again   bank-pass layout, whole run on 7d5574d: PASS              +105.1    0         +12.5  0         0    6,893
 top-grid     M8 and M9 every 6.25 um, split bank pins (sign-off)       -8.8      -8.8      +7.8   9 edges   0    not kept
 top-eco      same, SLVT swap on the failed path (sign-off)             +19.0     0         +7.8   9 edges   0    not kept
 top-pass     top-eco streamed with the SLVT LEF, whole run: PASS       +19.0     0         +7.8   9 edges   0    not kept
+bank-extra   same bank, bank-alone testbench added (44f2d22): PASS     +105.1    0         +12.5  0         0    6,893
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
+
+The README names the last sign-off runs by their output folders:
+``bank-again`` is ``signoff_bank``, ``top-grid`` is ``signoff_top_grid``,
+``top-pass`` is ``signoff_top`` and ``bank-extra`` is ``signoff_bank_extra``.
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
 depth), ``l1d_bank_placement.rst`` (outline, utilization and timing at
