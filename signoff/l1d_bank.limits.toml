@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the routed bank's cells, taps and macros (about 6,890 um2) at 54% utilization,
+# less 0.5 points, with the 1.08 um edge band
+[[goal]]
+figure = "die_area_um2"
+max = 13400

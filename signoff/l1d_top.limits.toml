@@ -87,3 +87,9 @@ min = 1.0
 [[goal]]
 figure = "bench_load_hit_latency"
 max = 7
+
+# outline at RTL freeze: two rows of four banks at 54% utilization, 12 um channels and spine,
+# the two hubs and the north and south margins, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 200000
