@@ -104,15 +104,18 @@ TARGETS_BAD_bank := bank --signoff $(TARGETS_CASES)/targets_bad_bank --limits si
 TARGETS_BAD_top := top --signoff $(TARGETS_CASES)/targets_bad_top --limits signoff/l1d_top.limits.toml \
 	--liberty $(TARGETS_LIBERTY) --bank-signoff $(TARGETS_CASES)/targets_bad_bank \
 	--bank-limits signoff/l1d_bank.limits.toml
+TARGETS_BAD_core := bank --signoff $(TARGETS_CASES)/targets_bad_bank --limits signoff/l1d_bank.limits.toml \
+	--liberty $(TARGETS_LIBERTY) --config $(TARGETS_CASES)/targets_bad_core/config.mk
 TARGETS_BAD_missing := top --signoff $(TARGETS_CASES)/targets_bad_missing --limits signoff/l1d_top.limits.toml \
 	--liberty $(TARGETS_LIBERTY) --bank-signoff $(TARGETS_CASES)/targets_bad_bank \
 	--bank-limits signoff/l1d_bank.limits.toml
 
 signoff_targets_bad:
 	@mkdir -p $(TARGETS_OUT)
-	@for case in bank top missing; do \
+	@for case in bank core top missing; do \
 		case "$$case" in \
 			bank) arguments="$(TARGETS_BAD_bank)" ;; \
+			core) arguments="$(TARGETS_BAD_core)" ;; \
 			top) arguments="$(TARGETS_BAD_top)" ;; \
 			missing) arguments="$(TARGETS_BAD_missing)" ;; \
 		esac; \

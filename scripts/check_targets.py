@@ -17,8 +17,8 @@ MAX_CHANNEL_UM = 12.0
 NORTH_MARGIN_UM = 39.5
 SOUTH_MARGIN_UM = 39.5 + 5.4
 SLVT_SHARE_PCT = 25.0
-BANK_INSTANCES = 48000
-TOP_INSTANCES = 32000
+BANK_INSTANCES = 19100
+TOP_INSTANCES = 45600
 PLANNED_INSTANCES = 208000
 PLANNED_TOLERANCE = 0.10
 BANK_COUNT = 8
@@ -103,6 +103,23 @@ def add_statement(design, section, words):
         design["components"][name] = (words[2], place)
     else:
         design["pins"][name] = place
+
+
+def planned_range(planned):
+    return planned * (1 - PLANNED_TOLERANCE), planned * (1 + PLANNED_TOLERANCE)
+
+
+def core_of_rows(design):
+    """The core as the box around every placement row, in microns."""
+    if not design["rows"]:
+        raise Unreadable("the DEF has no rows")
+    units = design["units"]
+    heights = sorted({y for _, y, _ in design["rows"]})
+    if len(heights) < 2:
+        raise Unreadable("the DEF has fewer than two row heights")
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    return [min(x for x, _, _ in design["rows"]) / units, heights[0] / units,
+            max(end for _, _, end in design["rows"]) / units, (heights[-1] + row_height) / units]
 
 
 def microns(design, values):
@@ -253,8 +270,12 @@ def check_bank(targets, args):
 
     # Utilization
     try:
+        core = core_of_rows(design)
         config = read_config(args.config)
-        core = [float(value) for value in config["CORE_AREA"].split()]
+        stated = [float(value) for value in config["CORE_AREA"].split()]
+        if any(abs(a - b) > 0.01 for a, b in zip(core, stated)):
+            raise Unreadable(f"the layout's rows span {' '.join(f'{v:.3f}' for v in core)}, "
+                             f"but {args.config} gives CORE_AREA {config['CORE_AREA']}")
         sizes = read_lef_sizes(glob.glob(os.path.join(args.lef_dir, "*.lef")))
         missing = sorted({master for master, _ in design["components"].values() if master not in sizes})
         if missing:
@@ -280,7 +301,8 @@ def check_bank(targets, args):
 
     try:
         placed = report_figure(report, "placed_cells")
-        targets.line("bank placed instances", f"{placed}", f"at most {BANK_INSTANCES}", placed <= BANK_INSTANCES,
+        low, high = planned_range(BANK_INSTANCES)
+        targets.line("bank placed instances", f"{placed}", f"{low:.0f} to {high:.0f}", low <= placed <= high,
                      f"{len(cells)} in the DEF")
     except Unreadable as error:
         targets.unreadable("bank placed instances", str(error))
@@ -358,10 +380,11 @@ def check_top(targets, args):
     try:
         placed = report_figure(report, "placed_cells")
         bank_placed = report_figure(bank_report, "placed_cells")
-        targets.line("top placed instances", f"{placed}", f"at most {TOP_INSTANCES}", placed <= TOP_INSTANCES,
+        low, high = planned_range(TOP_INSTANCES)
+        targets.line("top placed instances", f"{placed}", f"{low:.0f} to {high:.0f}", low <= placed <= high,
                      f"{len(cells)} in the DEF")
         total = placed + BANK_COUNT * bank_placed
-        low, high = PLANNED_INSTANCES * (1 - PLANNED_TOLERANCE), PLANNED_INSTANCES * (1 + PLANNED_TOLERANCE)
+        low, high = planned_range(PLANNED_INSTANCES)
         targets.line("placed instances in all", f"{total}", f"{low:.0f} to {high:.0f}", low <= total <= high,
                      f"{placed} + {BANK_COUNT} x {bank_placed}")
     except Unreadable as error:
