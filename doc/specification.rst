@@ -532,11 +532,50 @@ width.
 Trial synthesis replaced the planning figures. With clock gates inferred on
 every register group of 16 bits or more, the bank places 17,307, 18,454 and
 19,703 instances at staging depths 8, 10 and 12, so ``STAGING_DEPTH`` is 12,
-the depth nearest the planned 24,000. Its placed cells and taps take
-3,218.7 um2, which sets the die at 121.176 x 106.92 um (core 119.016 x
-104.76 um, 388 rows) for 53.9% utilization. The width is kept at 121.176 um,
-a multiple of the top's 0.432 um placement grid, so only the height follows
-the count. The counts are recorded in the runs folder's synthesis record.
+the depth nearest the planned 24,000. The counts are recorded in the runs
+folder's synthesis record.
+
+The first routed bank showed that the outline must be sized for the routed
+content, not the placed one. The clock tree, the hold buffers and the resizing
+of the clock gates add about 150 um2 after placement, 1.2 points of
+utilization. The outline is therefore derived from the routed bank's cells,
+taps and macros (6,867.5 um2 in the routed bank of the closure run, whose
+growth is broken down in the runs folder's routing record)::
+
+    A_core = 6,867.5 / 0.54 = 12,718 um2
+    height = 12,718 / 119.016 = 106.86 um, rounded up to 106.92 um (396 rows)
+    die    = (119.016 + 2 * 1.08) x (106.92 + 2 * 1.08) = 121.176 x 109.08 um
+           = 13,218 um2
+
+which is 53.97% utilization and meets the outline goal of 13,400 um2. Only
+the height grows. The width is kept at 121.176 um, a multiple of the top's
+0.432 um placement grid, because it sets the column pitch at the top
+(131.328 um, the width and a 12 um channel rounded down to 6.912 um). A
+wider bank would narrow the channels, which carry the buses to the far
+columns. The bank's pins lie on its south and north edges, so a taller bank
+only lengthens the paths across it by 2.16 um.
+
+Instance counts
+~~~~~~~~~~~~~~~
+
+The planned sizes were estimates. The measured sizes replace them:
+
+==============  ===========  ===========  ====================================
+level           estimate     planned now  reason
+==============  ===========  ===========  ====================================
+``l1d_bank``    24,000       19,100       clock gating replaced about 4,400
+                                          enable multiplexers, and 12 is the
+                                          largest staging depth allowed
+``l1d_top``     16,000       45,600       about 17,000 repeaters on the 500 um
+                                          buses between the hubs and the far
+                                          columns
+all             208,000      198,300      eight banks and the top
+==============  ===========  ===========  ====================================
+
+The target check holds each level to its planned size within 10% and the
+whole design to 208,000 within 10%, counting placed instances without taps
+and fill. Nothing is added to reach the old figures and no function is
+removed.
 
 Bank arrangement
 ~~~~~~~~~~~~~~~~

@@ -3,9 +3,14 @@
 # Loads
 set_load 5 [all_outputs]
 
-# Budgets outside the bank, from the top's registers
+# Budgets outside the bank, from the top's registers. The functional inputs come from the hubs over buses of
+# 100 um and more, whose least delay at FF is far above 40 ps (the flat timing of the top of 5dd7b0f had 56.6 ps
+# of hold slack left at the worst bank input with a budget of 40), so their minimum is 80 and the bank pads no
+# functional input for hold. Reset and scan inputs keep 40, because a scan input can come straight from another
+# bank's scan output.
 set input_max 600
-set input_min 40
+set input_min 80
+set test_input_min 40
 set output_max 640
 set output_min 0
 
@@ -46,6 +51,6 @@ set_output_delay {*}$outside -min $output_min $mbist_outputs
 # Reset and scan
 set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $input_max $test_inputs
-set_input_delay {*}$outside -min $input_min $test_inputs
+set_input_delay {*}$outside -min $test_input_min $test_inputs
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min $output_min [get_ports scan_out*]

@@ -27,9 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform sets its own list after this file, so the list must be an override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
-# Floorplan, sized for 54% at STAGING_DEPTH 12 with clock gating, the width kept for the top's bank pitch
-export DIE_AREA = 0 0 121.176 106.92
-export CORE_AREA = 1.08 1.08 120.096 105.84
+# Floorplan, sized for 54% of the routed content at STAGING_DEPTH 12, the width kept for the top's bank pitch
+export DIE_AREA = 0 0 121.176 109.08
+export CORE_AREA = 1.08 1.08 120.096 108.0
 export FOOTPRINT_TCL = $(BANK_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
