@@ -7,6 +7,7 @@ include flow/l1d_bank.mk
 include flow/l1d_top.mk
 include tb/tb.mk
 include flow/signoff.mk
+include flow/views.mk
 -include flow/gate_sim.mk
 -include model/murphi/model.mk
 
