@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/l1d_bank.mk
 include flow/l1d_top.mk
 include tb/tb.mk
+include tests/tests.mk
 include flow/signoff.mk
 include flow/views.mk
 -include flow/gate_sim.mk
@@ -18,11 +19,13 @@ CI_OUT := build/ci
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make bench         the testbench's twelve runs on the RTL"
+	@echo "make unit          the bank and south strip unit testbenches"
 	@echo "make model         the protocol models"
 	@echo "make l1d_bank_place, l1d_top_place   each level through placement"
 
-# Bench, coverage, design and lock at both levels, mutants at the top
+# Bench, coverage, design and lock at both levels, mutants at the top, and the unit testbenches
 ci-function:
+	$(MAKE) --no-print-directory unit
 	signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage --out $(CI_OUT)/bank_function
 	signoff run signoff/l1d_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
 

@@ -921,6 +921,9 @@ module tb_south;
     if (!$value$plusargs("test=%s", test)) begin
       test = "all";
     end
+    if (test != "tap" && test != "ahb" && test != "mbist" && test != "all") begin
+      $fatal(1, "FAIL: unknown test %s", test);
+    end
     clear_expected();
     reset_all();
     if (test == "tap" || test == "all") test_tap();

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 `include "l1d_config.vh"
 
-module l1d_bank_tb #(
+module l1d_bank_unit_tb #(
   parameter int DEPTH = `L1D_STAGING_DEPTH
 );
 
