@@ -15,10 +15,15 @@ GATE_TOP_DB ?= build/l1d_top/orfs/results/asap7/l1d_top/base/3_6_place_repair_ti
 GATE_BANK_NETLIST ?= $(or $(wildcard $(GATE_BANK_FINAL)),$(GATE_BUILD)/netlists/l1d_bank_placed.v)
 GATE_TOP_NETLIST ?= $(or $(wildcard $(GATE_TOP_FINAL)),$(GATE_BUILD)/netlists/l1d_top_placed.v)
 
-.PHONY: gate_sim gate_netlists gate_scan_bank gate_scan_bank_bad gate_scan_top gate_scan_top_bad \
-	gate_reset_top gate_reset_top_bad
+# MBIST runs on the netlists that the whole sign-off runs judge
+GATE_MBIST_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
+GATE_MBIST_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
 
-gate_sim: gate_scan_bank gate_scan_bank_bad gate_scan_top gate_scan_top_bad gate_reset_top gate_reset_top_bad
+.PHONY: gate_sim gate_netlists gate_scan_bank gate_scan_bank_bad gate_scan_top gate_scan_top_bad \
+	gate_reset_top gate_reset_top_bad gate_mbist_one gate_mbist_all gate_mbist_one_bad
+
+gate_sim: gate_scan_bank gate_scan_bank_bad gate_scan_top gate_scan_top_bad gate_reset_top gate_reset_top_bad \
+	gate_mbist_one gate_mbist_all gate_mbist_one_bad
 
 # Netlists of the placed databases
 gate_netlists: $(GATE_BUILD)/netlists/l1d_bank_placed.v $(GATE_BUILD)/netlists/l1d_top_placed.v
@@ -64,7 +69,7 @@ gate_run = { cat $(GATE_MODELS); printf '%s\n' $(GATE_SRAM_MODELS) $(3) $(4); } 
 	echo "$(2): $(3), log in $(1)/sim.log" && \
 	( start=$$(date +%s); \
 	$(call gate_simulate,$(1)/files.f,$(2),$(GATE_SEED),$(5),$(GATE_THREADS)) > $(1)/sim.log 2>&1; \
-	status=$$?; grep -E "(scan|reset): " $(1)/sim.log; \
+	status=$$?; grep -E "(scan|reset|mbist): |stuck-at-" $(1)/sim.log; \
 	echo "$(2): exit status $$status after $$(( $$(date +%s) - start )) s"; exit $$status )
 
 # Trace a netlist's chains into a table for the testbench: $(call gate_trace,FOLDER,TOP,NETLISTS)
@@ -129,3 +134,40 @@ gate_reset_top_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
 	elif grep -q "reset: l2_link_up unknown" $(GATE_BUILD)/reset_top_bad/sim.log; \
 	then echo "gate_reset_top_bad: l2_link_up stayed unknown, as it must"; \
 	else echo "gate_reset_top_bad: failed, but not on l2_link_up"; exit 1; fi
+
+# MBIST from the TAP. The fault runs plant one stuck bit through the macro models' plusargs, and the testbench
+# checks the macro and address that MBIST_STAT reports.
+GATE_MBIST_NETLISTS := $(GATE_MBIST_BANK_NETLIST) $(GATE_MBIST_TOP_NETLIST)
+GATE_MBIST_ONE_FAULT := +mbist_fault=u_bank3.u_data2.u_macro +mbist_fault_addr=91 +mbist_fault_bit=17 \
+	+mbist_fault_value=1
+GATE_MBIST_ALL_FAULT := +mbist_fault=u_bank6.u_tag1.u_macro +mbist_fault_addr=19 +mbist_fault_bit=40 \
+	+mbist_fault_value=0
+
+# Run MBIST in its own folder: $(call gate_mbist,NAME,PLUSARGS)
+gate_mbist = mkdir -p $(GATE_BUILD)/mbist_$(1) && \
+	$(call gate_run,$(GATE_BUILD)/mbist_$(1),mbist_top_tb,$(GATE_MBIST_NETLISTS),tb/gate/mbist_top_tb.sv,$(2))
+
+# Macro 32 (bank 3, data way 2) alone, with and without a stuck bit
+gate_mbist_one: $(GATE_MODELS) $(GATE_MBIST_NETLISTS)
+	@failed=""; \
+	$(call gate_mbist,one_pass,+mbist_macro=32 +mbist_expect=pass) || failed="$$failed one_pass"; \
+	$(call gate_mbist,one_fault,+mbist_macro=32 $(GATE_MBIST_ONE_FAULT) \
+		+mbist_expect=fail +mbist_expect_macro=32 +mbist_expect_addr=91) || failed="$$failed one_fault"; \
+	if [ -n "$$failed" ]; then echo "gate_mbist_one: failed:$$failed"; exit 1; fi
+
+# All 80 macros, with and without a stuck bit in macro 65 (bank 6, tag way 1)
+gate_mbist_all: $(GATE_MODELS) $(GATE_MBIST_NETLISTS)
+	@failed=""; \
+	$(call gate_mbist,all_pass,+mbist_all +mbist_expect=pass) || failed="$$failed all_pass"; \
+	$(call gate_mbist,all_fault,+mbist_all $(GATE_MBIST_ALL_FAULT) \
+		+mbist_expect=fail +mbist_expect_macro=65 +mbist_expect_addr=19) || failed="$$failed all_fault"; \
+	if [ -n "$$failed" ]; then echo "gate_mbist_all: failed:$$failed"; exit 1; fi
+
+# The fault run of macro 32 told to expect a pass, which must fail on the reported fault
+gate_mbist_one_bad: $(GATE_MODELS) $(GATE_MBIST_NETLISTS)
+	@if $(call gate_mbist,one_bad,+mbist_macro=32 $(GATE_MBIST_ONE_FAULT) +mbist_expect=pass); \
+	then echo "gate_mbist_one_bad: the planted fault passed"; exit 1; \
+	elif grep -q "mbist: FAIL, a pass was expected, MBIST reported a fault at macro 32 address 91" \
+		$(GATE_BUILD)/mbist_one_bad/sim.log; \
+	then echo "gate_mbist_one_bad: the fault at macro 32 address 91 failed the run, as it must"; \
+	else echo "gate_mbist_one_bad: failed, but not on the planted fault"; exit 1; fi

@@ -13,7 +13,7 @@ SIGNOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # bump feed points.
 SIGNOFF_BANK_LAYOUT ?= l1d_bank_final l1d_bank_final_def l1d_bank_abstract
 SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps
-SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top
+SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one gate_mbist_all
 
 .PHONY: signoff signoff_bank signoff_top flat_timing signoff_targets signoff_targets_bad signoff_force
 

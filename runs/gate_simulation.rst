@@ -16,7 +16,7 @@ target                   what it runs
 ``gate_reset_top``       the three resets on the top from an unknown state
 ``gate_*_bad``           each of the three on a netlist with a planted fault,
                          which must fail
-``gate_sim``             all six
+``gate_sim``             all six, and the three MBIST targets below
 =======================  =====================================================
 
 The netlists are ``GATE_BANK_NETLIST`` and ``GATE_TOP_NETLIST``. They default
@@ -192,3 +192,107 @@ After the top's grid was rebuilt and the SLVT swap added (commit ``abb8f2f``),
 bank netlist. All 36 chains shift intact with the lengths above, no control
 output is unknown after reset, and the link rises 261 cycles after release.
 The bad cases were not run again on this netlist.
+
+MBIST from the TAP
+------------------
+
+``tb/gate/mbist_top_tb.sv`` runs MBIST on the top's netlist and uses the TAP
+alone to start it and read the result. Clocks and resets are those of the
+reset testbench, and the core, L2 and AHB-Lite ports stay idle. Once
+``l2_link_up`` has risen, the testbench resets the TAP with TMS, reads IDCODE
+and MBIST_STAT, shifts a start into MBIST_CTRL and polls MBIST_STAT until
+done is set and running is clear. The stuck bit is planted through the macro
+models' plusargs, as in the RTL testbench. The models drop the escapes of
+the netlist's flattened names (``\u_data2.u_macro``), so the same path
+(``u_bank3.u_data2.u_macro``) names the macro at both levels.
+
+=========================  ===================================================
+plusargs                   meaning
+=========================  ===================================================
+``+mbist_macro=N``         run on macro ``N`` (``10b + m``)
+``+mbist_all``             run on all 80 macros
+``+mbist_expect=pass``     the run must report no fault
+``+mbist_expect=fail``     the run must report a fault at exactly the macro of
+                           ``+mbist_expect_macro`` and the address of
+                           ``+mbist_expect_addr``
+``+mbist_fault=PATH``      a stuck bit in the macro model whose instance path
+                           ends in ``PATH``, at ``+mbist_fault_addr``,
+                           ``+mbist_fault_bit`` and ``+mbist_fault_value``
+``+mbist_limit_cycles=N``  time-out in ``clk`` cycles after the start (8,000,
+                           about three times a run on all macros)
+=========================  ===================================================
+
+A run fails on a time-out, a TAP that returns the wrong IDCODE or a nonzero
+MBIST_STAT before the start, a ready core port or a low link at the first
+poll that finds MBIST running, a link that is not low for 248 to 280 cycles
+after the run, a refused start, and any result other than the expected one.
+A run without an expected outcome fails too.
+
+=======================  =====================================================
+target                   what it runs
+=======================  =====================================================
+``gate_mbist_one``       macro 32 (bank 3, data way 2) without a fault, then
+                         with bit 17 of address 91 stuck at 1
+``gate_mbist_all``       all 80 macros without a fault, then with bit 40 of
+                         address 19 of macro 65 (bank 6, tag way 1) stuck at 0
+``gate_mbist_one_bad``   the fault run of ``gate_mbist_one`` told to expect a
+                         pass, which must fail on the reported fault
+=======================  =====================================================
+
+The netlists are ``GATE_MBIST_TOP_NETLIST`` and ``GATE_MBIST_BANK_NETLIST``,
+which default to ``layout/final.v`` of the top's and the bank's whole
+sign-off runs (``SIGNOFF_TOP_OUT`` and ``SIGNOFF_BANK_OUT``).
+``gate_mbist_one`` and ``gate_mbist_all`` are steps of ``make signoff``.
+
+Run ``gate-mbist`` (build folder ``build/gate_h2_mbist``, seed 1) ran the
+three targets on the top's ``final.v`` of 04:43 from ``signoff_top`` (sha256
+``aa7b6ab9f2b2``) and the bank's ``final.v`` of 02:46 from ``signoff_bank``
+(``2ddf87b47140``). Each run compiles the netlists again, and the times
+include that.
+
+==============================  ===========================================  ======  ===============
+run                             MBIST_STAT after the run                     time    verdict
+==============================  ===========================================  ======  ===============
+macro 32, no fault              done, no fault                               8 s     pass
+macro 32, fault                 done, fault at macro 32, address 91          7 s     pass
+all macros, no fault            done, no fault                               7 s     pass
+all macros, fault               done, fault at macro 65, address 19          8 s     pass
+macro 32, fault, pass expected  done, fault at macro 32, address 91          6 s     fails, as it must
+==============================  ===========================================  ======  ===============
+
+The targets took 15 s, 15 s and 6 s. The run on all 80 macros is no longer
+than the run on one data macro, because both step through 256 addresses.
+The log of the fault run on all macros reads::
+
+    mbist_top_tb.dut.u_bank6.u_tag1.u_macro: stuck-at-0 fault at address 19 bit 40
+    mbist: resets released at 50.750 ns
+    mbist: l2_link_up rose 260 cycles after release
+    mbist: IDCODE 11d1c001
+    mbist: MBIST_STAT before the run: running 0 done 0 refused 0 fail 0 macro 0 address 0
+    mbist: start on all 80 macros, expecting a fault at macro 65 address 19
+    mbist: running 578 cycles after the start, core ports ready 000, link 1
+    mbist: MBIST_STAT after the run: running 0 done 1 refused 0 fail 1 macro 65 address 19, read 3469 cycles after the start
+    mbist: l2_link_up fell 2588 cycles after the start and stayed low for 256 cycles
+    mbist: result fault at macro 65 address 19, as expected
+    mbist: PASS
+
+Every run printed the same cycle counts. The start is counted from the TAP's
+return to Run-Test/Idle after the update of MBIST_CTRL. Each poll of
+MBIST_STAT takes about 580 ``clk`` cycles, so the length of the run shows in
+the fall of the link rather than in the last poll. The bad case reports::
+
+    mbist: FAIL, a pass was expected, MBIST reported a fault at macro 32 address 91
+
+Two more checks were seen to fail once, by overriding the fault plusargs on
+the make command line. With the stuck bit of ``gate_mbist_one`` moved to
+address 92, the target failed with ``mbist: FAIL, a fault at macro 32
+address 91 was expected, MBIST reported macro 32 address 92``. With
+``+mbist_limit_cycles=1000`` the fault run of ``gate_mbist_all`` failed with
+``mbist: FAIL, time-out, the run had not ended 1000 cycles after the start``.
+
+These runs do not cover a refused start, a start during a run, or a reset
+during a run, which the RTL testbench's ``mbist_one``, ``mbist_all`` and
+``tap`` runs check. Only macros 32 and 65 are shown to report a fault, so the
+runs without a fault do not show that every macro takes part. No 32-word
+macro is run alone. No timing is simulated, so MBIST at the core clock rests
+on the timing runs of the ``mbist`` mode.
