@@ -74,7 +74,7 @@ bank_report = BANK_DB=$(1) BANK_STAGE=$(2) BANK_PARASITICS=$(3) BANK_SDC=constra
 .PHONY: l1d_bank_synth l1d_bank_floorplan l1d_bank_place l1d_bank_def l1d_bank_abstract l1d_bank_image \
 	l1d_bank_check l1d_bank_check_bad l1d_bank_equivalence l1d_bank_early l1d_bank_clean FORCE \
 	l1d_bank_scan_check l1d_bank_scan_check_bad l1d_bank_cts l1d_bank_grt l1d_bank_route l1d_bank_final \
-	l1d_bank_final_def l1d_bank_gds l1d_bank_routed_image
+	l1d_bank_final_def l1d_bank_gds l1d_bank_routed_image l1d_bank_growth
 
 # Synthesis
 l1d_bank_synth: $(BANK)/synth/l1d_bank.v
@@ -204,6 +204,12 @@ $(BANK)/l1d_bank_final.def: $(BANK_RESULTS)/6_final.odb
 
 $(BANK)/l1d_bank_final.v: $(BANK_RESULTS)/6_final.odb
 	BANK_DB=$< BANK_NETLIST=$@ $(call layout_session,flow/l1d_bank/write_netlist.tcl) > $(BANK_LOGS)/final_netlist.log 2>&1
+
+# Instances by kind, placed against routed, and the hold buffer chains by driver and load
+l1d_bank_growth: $(BANK)/l1d_bank_placed.def $(BANK)/l1d_bank_final.def
+	$(PYTHON) scripts/instance_kinds.py $^ --lef-dir $(BANK_PLATFORM)/lef
+	BANK_DB=$(BANK_RESULTS)/6_final.odb $(call layout_session,flow/l1d_bank/hold_chains.tcl) > $(BANK_LOGS)/hold_chains.log 2>&1
+	@grep "^hold chains:" $(BANK_LOGS)/hold_chains.log
 
 # Picture of the routed bank
 l1d_bank_routed_image: doc/images/l1d_bank_routed.png
