@@ -29,16 +29,16 @@ clock to output of the sending register    60           (bank)
 OR chain, or the broadcast taps            40           105
 setup of the receiving register            (bank)       35
 top's share, needed                        480          520
-top's share, budgeted                      600          640
-top's margin for its own skew              120          120
-bank's share (period, less 35 ps and the   541          501
+top's share, budgeted                      600          760
+top's margin for its own skew              120          240
+bank's share (period, less 35 ps and the   541          381
 top's share)
 =========================================  ===========  ============
 
 Inside the bank an input needs its port buffer, up to about 60 um of wire
 and the setup of the B0 register (about 150 ps in all), and an output needs
 clock to output, the output buffer and the wire to its pin (about 150 ps).
-The 541 ps and 501 ps shares leave room for the clock skew between those
+The 541 ps and 381 ps shares leave room for the clock skew between those
 registers and the mean arrival, and for the synchronous reset's and
 ``scan_en``'s buffer trees.
 
@@ -49,20 +49,34 @@ The constraints in ``constraints/l1d_bank`` set these delays on every port,
 arranged by interface (spine, store port, L2 channels, MBIST bus, reset and
 scan). The same numbers hold in the ``func``, ``shift`` and ``mbist`` modes.
 
-=====================  ==============  ==============
-delay                  minimum (ps)    maximum (ps)
-=====================  ==============  ==============
-input                  40              600
-output                 0               640
-=====================  ==============  ==============
+==========================  ==============  ==============
+delay                       minimum (ps)    maximum (ps)
+==========================  ==============  ==============
+functional input            80              600
+reset and scan input        40              600
+output                      0               760
+==========================  ==============  ==============
 
-The minimum input delay is the fastest path from a top register at the fast
-corner (FF) into the nearest bank: about 25 ps of clock to output and a
-short repeated wire. It covers the hold time of the B0 registers and the
-8 ps hold uncertainty. The minimum output delay of 0 ps asks only that a bank
-output does not change before the clock edge, because the top's own wire and
-the clock to output of the bank's registers (about 25 ps at FF) give the
-top's capturing registers their hold time.
+The routed top showed two of the derivation's figures to be wrong, and the
+budgets were moved to what the layouts measure.
+
+- The top's repeated wire is slower than the 380 ps assumed for 480 um. The
+  writeback select from a bank output into the east hub took about 780 ps
+  in the routed top of 6dff8d4, so the top's share of an output path is
+  760 ps. The bank drives each output from a register near its pin and had
+  over 200 ps to spare at 640 ps, so its share of 381 ps still holds the
+  register's clock to output, the output buffer and the wire to the pin.
+- The minimum input delay of 40 ps made the bank pad 287 input paths with
+  hold buffers, while no functional input is driven from nearer than 100 um
+  of bus. In the flat timing of the top of 5dd7b0f the least hold slack at a
+  functional bank input was 56.6 ps with a budget of 40 ps, so the budget is
+  80 ps. The reset and scan inputs keep 40 ps, because a bank's scan input
+  can come straight from another bank's scan output.
+
+The minimum output delay of 0 ps asks only that a bank output does not
+change before the clock edge, because the top's own wire and the clock to
+output of the bank's registers (about 25 ps at FF) give the top's capturing
+registers their hold time.
 
 Each input is driven by ``BUFx4_ASAP7_75t_R``, the top's last repeater, and
 each output drives 5 fF, a repeater's input and about 20 um of wire. The

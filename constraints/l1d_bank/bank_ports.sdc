@@ -11,8 +11,12 @@ set_load 5 [all_outputs]
 set input_max 600
 set input_min 80
 set test_input_min 40
-set output_max 640
 set output_min 0
+
+# The top's paths from the bank outputs across the die take up to about 780 ps (the writeback select into the east
+# hub, routed top of 6dff8d4), more than a 640 ps share, and the bank drives each output from a register near its pin
+# with over 200 ps to spare, so the top takes 760 ps of the cycle.
+set output_max 760
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
