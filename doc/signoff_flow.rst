@@ -65,37 +65,127 @@ sign-off reads it, with the clock tree counted as built, and the clocks are
 propagated. The SRAMs inside the banks get the same 10% derate as in the
 bank's own constraints, because their Liberty is a typical view only.
 
+Port delays count from the same reference as in the top's own sign-off,
+which is the mean clock arrival at the top's registers. The constraints take
+it from ``at_mean_arrival`` in the sign-off's SDC helper, and that helper
+averages every register that it finds. In the flat design it would also
+average the bank registers, which the tree reaches earlier than the top's
+registers. The script therefore narrows the helper's register search to
+registers outside the ``u_bankN`` instances each time an SDC reads the
+helper, and the constraints stay as they are. The helper then gives every
+port delay of a clock the top register nearest that mean as its
+``-reference_pin``. A session stops if a propagated clock gets no reference
+pin, or one inside a bank. The summary states each reference pin and its
+arrival, midway between early and late, which is the arrival that chip
+integration balances the core's registers to.
+
 Each mode and corner runs in a session of its own, six sessions in all. Setup
 is judged at SS, and hold at SS and at FF, in the modes ``func``, ``shift``
-and ``mbist``. The sequential libraries are read from copies in
-``build/flat_timing/liberty``, in which the condition on the clock gates'
-falling arc is removed. With that condition, a timer can leave every register
-behind a clock gate untimed in shift mode, where the gate's SE is held at 1.
+and ``mbist``, over every path with the ports included. Each session also
+counts the pins over the Liberty's and the constraints' limits of slew,
+capacitance and fanout. The sequential libraries are read from copies in
+``build/flat_timing/liberty`` (``FLAT_LIBERTY``), in which the condition on
+the clock gates' falling arc is removed. With that condition, a timer can
+leave every register behind a clock gate untimed in shift mode, where the
+gate's SE is held at 1.
 
 =============================  =================================================
 file in ``build/flat_timing``  contents
 =============================  =================================================
-``MODE_CORNER.txt``            one line per check: WNS, TNS, failing ends, and
-                               the WNS of register-to-register paths alone
-``MODE_CORNER.rpt``            the inputs, the parasitic annotation, the 20
-                               worst paths of each path group for each check,
-                               and slew, capacitance and fanout violations
+``MODE_CORNER.txt``            the summary of one session, as below
+``MODE_CORNER.rpt``            the inputs, the parasitic annotation, the
+                               reference pins with their early and late
+                               arrivals, the 20 worst paths of each path group
+                               for each check, the worst register paths
+                               between the levels each way, and the worst pin
+                               and every violation of each electrical limit
 ``summary.txt``                every summary line
 =============================  =================================================
 
-The target fails on any negative slack. Port paths form the groups
-``inputs`` and ``outputs``. Note that the constraints set port delays from the
-mean clock arrival at the registers, and in the flat design that mean
-includes every bank register, while the top's own sign-off counts only the
-top's registers. A port path can therefore read differently here than in the
-top's run. The register-path WNS on each summary line leaves the ports out.
+===============  ================================================================
+summary line     example
+===============  ================================================================
+reference        ``func ss reference clk 616.7 ps at PIN, mean 616.7 ps of 6240
+                 top register pins, 40288 bank pins left out``
+setup, hold      ``func ss setup WNS 15.3 ps, TNS 0.0 ps, 100824 ends, 0
+                 failing``
+worst path       ``func ss setup path 15.3 ps from START to END``
+slew,            ``func ss max_slew worst slack 26.2 ps, 0 failing``, and
+capacitance,     ``max_fanout no limit, 0 failing`` where no pin has a limit
+fanout
+end              ``func ss end``, written last
+===============  ================================================================
+
+Once all six sessions have run, ``make flat_timing`` checks each summary with
+``flow/flat_check.awk``. The target fails on a negative WNS or any failing end
+or pin. It also fails when a summary is missing or empty, lacks its end line
+or the line of any check, or holds a line that the check cannot read. A
+session that stops fails the target too.
 
 The make variables ``FLAT_BANK_NETLIST``, ``FLAT_TOP_NETLIST``,
 ``FLAT_BANK_SPEF_ss``, ``FLAT_BANK_SPEF_ff``, ``FLAT_TOP_SPEF_ss`` and
 ``FLAT_TOP_SPEF_ff`` name other inputs, for example netlists and estimated
 parasitics written from earlier stages. A layout without a clock tree needs
 ``FLAT_CLOCK=ideal``, because the latency of an unbuffered clock net means
-nothing. Figures from such inputs are estimates and must be recorded as such.
+nothing, and its port delays then have no reference pin. Figures from such
+inputs are estimates and must be recorded as such. ``FLAT_EXTRA_SDC`` names
+constraints that each session reads after the mode's own.
+
+``make flat_timing_bad`` shows that the check fails. It runs the check on
+each summary in ``tests/cases/flat_bad_summary``, which must fail with the
+message that the case's ``expected_failures`` gives. It then runs one
+session, ``func`` at SS on the default inputs, with the constraints of
+``tests/cases/flat_bad_limits``, and the check must fail on every check
+listed there. It takes about 30 s.
+
+======================  ========================================================
+case                    contents
+======================  ========================================================
+``truncated.txt``       a summary cut off after its first hold line
+``unread.txt``          a setup line whose WNS is not a number
+``electrical.txt``      two pins over the slew limit
+``no_hold.txt``         a summary without its hold line
+``empty.txt``           an empty file
+``absent.txt``          no file at all
+``flat_bad_limits``     400 ps more setup uncertainty on ``clk``, and limits of
+                        30 ps slew, 5 fF and a fanout of 8 on the whole design
+======================  ========================================================
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock_report`` runs ``flow/clock_report.tcl`` in six sessions, one
+for each level at SS and at FF. Each reads the same netlists, parasitics and
+libraries as flat timing, with the functional mode's constraints of its
+level, and propagates the clocks. The insertion delay of a register is the
+arrival of its active clock edge at its clock pin, midway between early and
+late, as in the port reference. Only edge-triggered registers count, so
+SRAMs, macros and clock gates are left out. Skew is the latest insertion
+less the earliest.
+
+=========  ============================================  ===========================
+level      read                                          sinks
+=========  ============================================  ===========================
+``bank``   the bank's netlist and parasitics,            ``clk`` registers
+           ``constraints/l1d_bank/func.sdc``
+``top``    the top's netlist and parasitics, the bank's  ``clk``, ``hclk`` and
+           abstract (``CLOCK_BANK_ABSTRACT``, by         ``tck`` registers, and the
+           default ``build/l1d_bank/abstract``),         eight bank clock pins
+           ``constraints/l1d_top/func.sdc``
+``flat``   as in flat timing, ``func`` mode              as for the top, and also
+                                                         the bank registers and all
+                                                         registers
+=========  ============================================  ===========================
+
+The results go to ``build/clock_report`` (``CLOCK_OUT``). ``clock_report.txt``
+has one line for each level, corner, clock and group of sinks, with the
+number of pins and the least, greatest and mean insertion and the skew in ps.
+``clock_report.csv`` holds the same rows. A session stops, and the target
+fails, when an input file is missing or a group has no sinks.
+``make clock_report_bad`` runs the bank level at SS on the two cases in
+``tests/cases/flat_clock_bad``, a missing parasitics file and a bank netlist
+without registers (``l1d_bank.v``, with an SPEF of one net), and passes only
+if each fails with the message that ``expected_failures`` gives.
 
 Target checks
 -------------

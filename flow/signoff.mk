@@ -41,41 +41,135 @@ FLAT_TOP_SPEF_ff ?= $(SIGNOFF_TOP_OUT)/parasitics/FF.spef
 # Libraries of one corner, as in $(call flat_libs,SS), with the sequential ones mended below
 FLAT_VT := RVT LVT SLVT
 FLAT_SRAMS := fakeram_256x64 fakeram_32x46 fakeram7_256x32
-flat_libs = $(foreach vt,$(FLAT_VT),$(FLAT_OUT)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1).lib \
+FLAT_LIBERTY ?= $(FLAT_OUT)/liberty
+flat_libs = $(foreach vt,$(FLAT_VT),$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1).lib \
 	$(foreach kind,AO INVBUF OA SIMPLE,\
 	$(firstword $(wildcard $(SIGNOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*)))) \
 	$(foreach sram,$(FLAT_SRAMS),$(SIGNOFF_PLATFORM)/lib/NLDM/$(sram).lib)
 FLAT_LIBS_ss := $(call flat_libs,SS)
 FLAT_LIBS_ff := $(call flat_libs,FF)
-FLAT_SEQ_LIBS := $(filter $(FLAT_OUT)/liberty/%,$(FLAT_LIBS_ss) $(FLAT_LIBS_ff))
+FLAT_SEQ_LIBS := $(filter $(FLAT_LIBERTY)/%,$(FLAT_LIBS_ss) $(FLAT_LIBS_ff))
 
 # Drop the condition on the clock gates' falling arc. With it, OpenSTA passes no rising edge through a gate whose SE
 # is held at 1 (scan shift), and every register behind it goes untimed.
-$(FLAT_OUT)/liberty/asap7sc7p5t_SEQ_%.lib:
+$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_%.lib:
 	@mkdir -p $(@D)
 	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' \
 		$(firstword $(wildcard $(SIGNOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$*_nldm_2*.lib) missing-SEQ-$*.lib) > $@.new
 	mv $@.new $@
 
-# One session for each mode and corner
+# One session for each mode and corner. FLAT_EXTRA_SDC names constraints read after the mode's.
 FLAT_RESULTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).txt))
+FLAT_EXTRA_SDC ?=
 
 $(FLAT_OUT)/%.txt: signoff_force $(FLAT_SEQ_LIBS)
 	@echo "flat timing: $*"
+	@mkdir -p $(@D)
+	@rm -f $@
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(FLAT_OUT) \
 		FLAT_CLOCK=$(FLAT_CLOCK) FLAT_LIBS="$(FLAT_LIBS_$(lastword $(subst _, ,$*)))" \
 		FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 		FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_$(lastword $(subst _, ,$*))) \
-		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(lastword $(subst _, ,$*))) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(lastword $(subst _, ,$*))) FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) \
 		$(call layout_session,flow/flat_timing.tcl) > $(FLAT_OUT)/$*.log 2>&1 || { tail -20 $(FLAT_OUT)/$*.log; exit 1; }
 
-# Every mode and corner, failing on any negative slack once all have run
+# Check one summary: $(call flat_check,MODE,CORNER,FILE). Setup is judged at SS only.
+FLAT_CHECKS_ss := setup hold max_slew max_capacitance max_fanout
+FLAT_CHECKS_ff := hold max_slew max_capacitance max_fanout
+flat_check = if [ -f $(3) ]; then awk -v mode=$(1) -v corner=$(2) -v checks="$(FLAT_CHECKS_$(2))" \
+	-f flow/flat_check.awk $(3); else echo "flat timing: $(1) $(2): no summary $(3)"; false; fi
+
+# Every mode and corner, failing on any negative slack, electrical violation or incomplete summary once all
+# have run
 flat_timing: $(FLAT_RESULTS)
 	@cat $(FLAT_RESULTS) > $(FLAT_OUT)/summary.txt
 	@cat $(FLAT_OUT)/summary.txt
-	@if grep -q "WNS -" $(FLAT_OUT)/summary.txt; then \
-		echo "flat timing: negative slack, paths in $(FLAT_OUT)/*.rpt"; exit 1; fi
-	@echo "flat timing: no negative slack"
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		{ $(call flat_check,$(mode),$(corner),$(FLAT_OUT)/$(mode)_$(corner).txt); } || failed=1;)) \
+	if [ $$failed = 1 ]; then echo "flat timing: failed, paths in $(FLAT_OUT)/*.rpt"; exit 1; fi; \
+	echo "flat timing: every check passed"
+
+# Bad cases. The check must refuse each summary in flat_bad_summary with the message that its expected_failures
+# gives, and a session with the constraints of flat_bad_limits must fail each check listed there.
+FLAT_CASES := tests/cases
+FLAT_BAD_OUT ?= $(FLAT_OUT)/bad
+
+.PHONY: flat_timing_bad clock_report clock_report_bad
+
+flat_timing_bad: $(FLAT_SEQ_LIBS)
+	@mkdir -p $(FLAT_BAD_OUT)
+	@while read -r name message; do \
+		result=$(FLAT_BAD_OUT)/$$name.check; \
+		if { $(call flat_check,func,ss,$(FLAT_CASES)/flat_bad_summary/$$name); } > $$result 2>&1; then \
+			cat $$result; echo "flat timing: the check passed the bad summary $$name"; exit 1; fi; \
+		grep -qF "$$message" $$result || { cat $$result; \
+			echo "flat timing: the check did not report '$$message' for $$name"; exit 1; }; \
+		echo "flat timing: the check refused $$name ($$message), as it must"; \
+	done < $(FLAT_CASES)/flat_bad_summary/expected_failures
+	@$(SIGNOFF_MAKE) FLAT_OUT=$(FLAT_BAD_OUT) FLAT_LIBERTY=$(FLAT_LIBERTY) \
+		FLAT_EXTRA_SDC=$(FLAT_CASES)/flat_bad_limits/extra.sdc $(FLAT_BAD_OUT)/func_ss.txt
+	@result=$(FLAT_BAD_OUT)/limits.check; \
+	if { $(call flat_check,func,ss,$(FLAT_BAD_OUT)/func_ss.txt); } > $$result 2>&1; then \
+		cat $(FLAT_BAD_OUT)/func_ss.txt; echo "flat timing: the check passed flat_bad_limits"; exit 1; fi; \
+	cat $$result; \
+	while read -r name; do \
+		grep -q "^flat timing: func ss: $$name " $$result || { \
+			echo "flat timing: the check did not fail '$$name' in flat_bad_limits"; exit 1; }; \
+	done < $(FLAT_CASES)/flat_bad_limits/expected_failures; \
+	echo "flat timing: the check failed flat_bad_limits on each check that its expected_failures lists, as it must"
+
+# Clock insertion and skew in the functional mode, from the same inputs as flat timing: the bank alone, the top
+# over the bank's abstract, and both flat
+CLOCK_OUT ?= build/clock_report
+CLOCK_LEVELS := bank top flat
+CLOCK_BANK_ABSTRACT ?= build/l1d_bank/abstract
+CLOCK_RESULTS := $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(CLOCK_OUT)/$(level)_$(corner).csv))
+
+# Run one level at one corner: $(call clock_session,LEVEL,CORNER,OUT,BANK_NETLIST,BANK_SPEF)
+clock_session = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_OUT=$(3) CLOCK_LIBS="$(FLAT_LIBS_$(2))" \
+	CLOCK_BANK_NETLIST=$(4) CLOCK_BANK_SPEF=$(5) CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	CLOCK_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) CLOCK_BANK_ABSTRACT=$(CLOCK_BANK_ABSTRACT)/l1d_bank_$(2).lib \
+	$(call layout_session,flow/clock_report.tcl)
+
+clock_level = $(firstword $(subst _, ,$*))
+clock_corner = $(lastword $(subst _, ,$*))
+clock_bank_spef = $(FLAT_BANK_SPEF_$(clock_corner))
+
+$(CLOCK_OUT)/%.csv: signoff_force $(FLAT_SEQ_LIBS)
+	@echo "clock report: $*"
+	@mkdir -p $(@D)
+	@rm -f $@ $(@:.csv=.txt)
+	$(call clock_session,$(clock_level),$(clock_corner),$(CLOCK_OUT),$(FLAT_BANK_NETLIST),$(clock_bank_spef)) \
+		> $(CLOCK_OUT)/$*.log 2>&1 || { tail -20 $(CLOCK_OUT)/$*.log; exit 1; }
+
+clock_report: $(CLOCK_RESULTS)
+	@{ echo "level,corner,clock,sinks,pins,min_ps,max_ps,mean_ps,skew_ps"; cat $(CLOCK_RESULTS); } \
+		> $(CLOCK_OUT)/clock_report.csv
+	@cat $(CLOCK_RESULTS:.csv=.txt) > $(CLOCK_OUT)/clock_report.txt
+	@cat $(CLOCK_OUT)/clock_report.txt
+
+# Bad cases, each of which must stop the session with the message that expected_failures gives
+CLOCK_BAD_OUT ?= $(CLOCK_OUT)/bad
+CLOCK_BAD_missing_parasitics := $(FLAT_BANK_NETLIST) $(FLAT_CASES)/flat_clock_bad/absent.spef
+CLOCK_BAD_no_registers := $(FLAT_CASES)/flat_clock_bad/l1d_bank.v $(FLAT_CASES)/flat_clock_bad/l1d_bank.spef
+
+clock_report_bad: $(FLAT_SEQ_LIBS)
+	@mkdir -p $(CLOCK_BAD_OUT)
+	@while read -r name message; do \
+		case "$$name" in \
+			missing_parasitics) inputs="$(CLOCK_BAD_missing_parasitics)" ;; \
+			no_registers) inputs="$(CLOCK_BAD_no_registers)" ;; \
+			*) echo "clock report: unknown bad case $$name"; exit 1 ;; \
+		esac; \
+		set -- $$inputs; \
+		result=$(CLOCK_BAD_OUT)/$$name.log; \
+		if $(call clock_session,bank,ss,$(CLOCK_BAD_OUT)/$$name,$$1,$$2) > $$result 2>&1; then \
+			tail -20 $$result; echo "clock report: the bad case $$name passed"; exit 1; fi; \
+		grep -qF "$$message" $$result || { tail -20 $$result; \
+			echo "clock report: $$name did not fail with '$$message'"; exit 1; }; \
+		echo "clock report: $$name failed ($$message), as it must"; \
+	done < $(FLAT_CASES)/flat_clock_bad/expected_failures
 
 # Own target checks of both levels. The supply comes from the power corner's Liberty, which sign-off takes as
 # the typical one unless [power] corner says otherwise.

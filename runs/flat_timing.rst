@@ -1,14 +1,14 @@
 Flat timing across the hierarchy
 ================================
 
-The last run on this page (``flat-final``) reads the final netlists and the
-parasitics that the whole sign-off runs of both levels extracted. The four
-runs before it were made while the layouts were being built, on netlists and
-parasitics written from the flow's own databases, and their figures are
-estimates, because the top's parasitics were estimated in each of them. Each
-run used ``make -f flow/signoff.mk flat_timing`` with the ``FLAT_*``
-variables set to the inputs below, at two threads, in six sessions of 10 to
-35 s each.
+The last three runs on this page (``flat-final``, ``flat-eco`` and
+``flat-top-reference``) read the final netlists and the parasitics that the
+whole sign-off runs of both levels extracted. The four runs before them were
+made while the layouts were being built, on netlists and parasitics written
+from the flow's own databases, and their figures are estimates, because the
+top's parasitics were estimated in each of them. Each of those four used
+``make -f flow/signoff.mk flat_timing`` with the ``FLAT_*`` variables set to
+the inputs below, at two threads, in six sessions of 10 to 35 s each.
 
 ================  ==========================================  ==========================================
 run               bank (eight instances, read with -path)     top
@@ -184,10 +184,179 @@ arrival over every register, banks included::
     l2_prb_addr[9] -> u_east_hub.u_probe.in_addr_q[9]                 hold FF   -22.8
     l2_fill_data[182] -> u_east_hub.u_fill.port_beat_q[182]           hold FF   -22.6
 
+Reference at the top's registers
+--------------------------------
+
+Runs ``flat-eco`` and ``flat-final`` counted port delays from the mean clock
+arrival over every register of the flat design, so their port misses were
+not the top's port budgets. Run ``flat-top-reference`` counts them from the
+mean arrival at the top's own registers, as the top's sign-off does, and
+judges every path, ports included, with slew, capacitance and fanout. It ran
+the flat timing script of the commit that adds this section::
+
+    make -f flow/signoff.mk flat_timing NUM_CORES=3 FLAT_OUT=build/flat_h1_final
+
+on the default inputs, the bank of ``build/signoff_bank`` (run
+``bank-again``, commit ``7d5574d``) and the top of ``build/signoff_top`` (run
+``top-pass``, commit ``5dd7b0f``), in 135 s for six sessions. These are the
+layouts of ``flat-eco``. For a comparison on the same inputs, the script of
+commit ``6dff8d4`` was run again for ``func`` at SS and FF in
+``build/flat_h1_before``, and it gave the ``flat-eco`` figures exactly.
+
+The reference pins are the same in every mode:
+
+======  =====  ================================================================  =========  =========
+corner  clock  reference pin                                                     arrival    top mean
+======  =====  ================================================================  =========  =========
+SS      clk    ``u_mbist_fail_stage0.stage_q[4]$_SDFF_PP0_/CLK``                 616.7 ps   616.7 ps
+SS      hclk   ``u_south.u_ahb.ahb_hrdata[29]$_SDFFE_PP0P_/CLK``                 157.2 ps   157.4 ps
+SS      tck    ``u_south.u_tap.status_mirror[15]$_DFFE_PN0P_/CLK``               145.9 ps   145.9 ps
+FF      clk    ``u_west_hub.u_store_queue.gen_entry[3].word_q[33]$_SDFFE_PP0P_   353.8 ps   353.8 ps
+               /CLK``
+FF      hclk   ``u_south.u_ahb.u_status_sync.first_stage[1]$_DFF_P_/CLK``        82.6 ps    82.6 ps
+FF      tck    ``u_south.u_tap_reset_sync.second_stage$_DFF_PN0_/CLK``           74.9 ps    74.7 ps
+======  =====  ================================================================  =========  =========
+
+The means of ``clk`` and ``hclk`` equal the clock arrivals of run
+``top-pass`` to 0.1 ps. Its reference pins for ``hclk`` are the same at
+both corners, and for ``clk`` at SS. At FF it chose another register of the
+west hub for ``clk`` (``u_west_hub.u_load1.word_q[38]``), against the same
+mean. The mean
+of ``tck`` is 1.1 ps (SS) and 1.3 ps (FF) below that of ``top-pass``, because
+the helper, as the layout tool runs it, averages the 65 rising-edge ``tck``
+registers only, where the sign-off's timer also counts the 14 falling-edge
+ones. The TAP's port budgets are 5 to 10 ns, so this does not matter.
+
+======================  =====================  ===================================
+check, all paths        before (``6dff8d4``)   after (``flat-top-reference``)
+======================  =====================  ===================================
+func setup, SS          -34.6 ps, 142 ends     +15.3 ps, 0 ends
+func hold, SS           -8.3 ps, 5 ends        +31.6 ps, 0 ends
+func hold, FF           -22.8 ps, 402 ends     +7.6 ps, 0 ends
+output setup, SS        -34.6 ps               +19.1 ps
+input hold, FF          -22.8 ps               +7.6 ps
+======================  =====================  ===================================
+
+=================  ===========  ===========  =============  =====================
+mode, corner       setup WNS    hold WNS     failing ends   slew, cap, fanout
+=================  ===========  ===========  =============  =====================
+func, SS           +15.3 ps     +31.6 ps     0 of 100,824   0, 0, 0
+func, FF           not judged   +7.6 ps      0 of 100,824   0, 0, 0
+shift, SS          +4,753.9 ps  +31.6 ps     0 of 100,821   0, 0, 0
+shift, FF          not judged   +7.6 ps      0 of 100,821   0, 0, 0
+mbist, SS          +15.3 ps     +31.6 ps     0 of 100,824   0, 0, 0
+mbist, FF          not judged   +7.6 ps      0 of 100,824   0, 0, 0
+=================  ===========  ===========  =============  =====================
+
+Every TNS is 0. The worst slew slack is +26.2 ps at SS and +32.8 ps at FF,
+and the worst capacitance slack +9.8 fF at both. No pin has a fanout limit,
+in the Liberty or the constraints, so the fanout count is 0 by default. No
+path fails. The closest ones::
+
+    u_east_hub.u_fill.out_beat_q[163] -> u_bank0/u_fill_buffer.staged_data[163]    setup SS  +15.3
+    u_west_hub.u_load1.resp_data_q[42] -> core_ld1_resp_data[42]                  setup SS  +19.1
+    l2_prb_addr[9] -> u_east_hub.u_probe.in_addr_q[9]                              hold FF    +7.6
+    u_west_hub.u_store_queue.gen_entry[2].word_q[12] -> gen_entry[3].word_q[12]    hold SS   +31.6
+
+The hold path from ``l2_prb_addr[9]`` reads +7.8 ps in run ``top-pass``. The
+output path to ``core_ld1_resp_data[42]`` reads +75.3 ps there, 56.2 ps more
+than here, on the same reference pin. Here the required time counts from the
+pin's early arrival (576.6 ps) and takes 24.1 ps of reconvergence pessimism
+back. The figure of ``top-pass`` is what the late arrival (656.8 ps) gives
+without that credit, since 19.1 + 80.2 - 24.1 = 75.2, but its report has no
+expanded path to confirm it. Flat timing is the stricter of the two on output
+setup.
+
+The worst register paths between the levels, from the ``.rpt`` files:
+
+===============  ==========  =========  =========
+direction        setup, SS   hold, SS   hold, FF
+===============  ==========  =========  =========
+top to bank      +15.3 ps    +149.0 ps  +56.6 ps
+bank to top      +48.7 ps    +74.8 ps   +23.5 ps
+===============  ==========  =========  =========
+
+Clock insertion and skew
+------------------------
+
+Run ``clock-levels`` measured the clocks of the same inputs in the functional
+mode, with the bank's abstract of ``build/l1d_bank_727/abstract``, which is
+identical by sha256 to the views that run ``top-pass`` read, in 54 s::
+
+    make -f flow/signoff.mk clock_report NUM_CORES=3 FLAT_OUT=build/flat_h1_final \
+        CLOCK_OUT=build/clock_h1_final CLOCK_BANK_ABSTRACT=build/l1d_bank_727/abstract
+
+=====  ======  =====  ===============  ======  =======  =======  =======  =======
+level  corner  clock  sinks            pins    min      max      mean     skew
+=====  ======  =====  ===============  ======  =======  =======  =======  =======
+bank   SS      clk    registers         5,026   188.8    218.6    199.0     29.8
+bank   FF      clk    registers         5,026   104.3    121.5    110.9     17.2
+top    SS      clk    top registers     6,240   586.9    679.0    616.7     92.1
+top    SS      clk    bank clock pins       8   371.2    373.7    372.9      2.5
+top    SS      hclk   top registers        67   155.2    160.3    157.4      5.1
+top    SS      tck    top registers        79   143.8    152.7    147.0      8.9
+top    FF      clk    top registers     6,240   324.2    394.7    353.8     70.5
+top    FF      clk    bank clock pins       8   213.2    216.2    214.2      3.0
+top    FF      hclk   top registers        67    79.3     85.0     82.6      5.7
+top    FF      tck    top registers        79    72.7     82.6     76.0      9.8
+flat   SS      clk    top registers     6,240   586.9    679.0    616.7     92.1
+flat   SS      clk    bank registers   40,208   545.5    577.8    556.9     32.2
+flat   SS      clk    all registers    46,448   545.5    679.0    564.9    133.4
+flat   SS      clk    bank clock pins       8   373.3    375.8    374.9      2.4
+flat   SS      hclk   top registers        67   155.2    160.3    157.4      5.1
+flat   SS      tck    top registers        79   143.8    152.7    147.0      8.9
+flat   FF      clk    top registers     6,240   324.2    394.7    353.8     70.5
+flat   FF      clk    bank registers   40,208   311.3    331.3    318.8     20.0
+flat   FF      clk    all registers    46,448   311.3    394.7    323.5     83.4
+flat   FF      clk    bank clock pins       8   215.4    218.5    216.4      3.0
+flat   FF      hclk   top registers        67    79.3     85.0     82.6      5.7
+flat   FF      tck    top registers        79    72.7     82.6     76.0      9.8
+=====  ======  =====  ===============  ======  =======  =======  =======  =======
+
+All figures are in ps. The top's tree reaches the eight bank clock pins 244 ps
+before the mean of its own registers at SS (140 ps at FF), on purpose, since
+each bank's own tree follows. In the flat design that tree adds 182 ps at SS
+(102 ps at FF) on average. That is 17 ps (SS) and 8.5 ps (FF) less than in
+the bank alone, whose constraints drive ``clk`` with a BUFx4. The bank registers are therefore clocked 60 ps
+before the top's registers at SS and 35 ps before them at FF, on average.
+
+That offset is what the paths between the levels pay. Setup from the top into
+a bank and hold from a bank into the top lose it, and are the closer of each
+pair above (+15.3 against +48.7 ps of setup at SS, +23.5 against +56.6 ps of
+hold at FF). The port paths paid it only through the old reference. The mean
+over all registers (564.9 ps at SS, 323.5 ps at FF) is weighted by the 40,208
+bank registers and lies 51.8 ps (SS) and 30.3 ps (FF) before the top's mean.
+The worst output setup path gained 53.7 ps and the worst input hold path
+30.4 ps when the reference moved to the top's registers, and the input hold
+path now agrees with the top's sign-off to 0.2 ps. With the top's reference,
+the port paths pay nothing for the banks' earlier clock.
+
+Bad inputs
+----------
+
+``make -f flow/signoff.mk flat_timing_bad`` and ``clock_report_bad``, each
+with the variables of the clock report above, failed every bad case as they
+must (28 s and 1 s). The session with the constraints of
+``flat_bad_limits`` gave::
+
+    flat timing: func ss: setup WNS -384.7 ps, TNS -3938807.2 ps, 26642 failing ends
+    flat timing: func ss: max_slew 572776 failing pins
+    flat timing: func ss: max_capacitance 48712 failing pins
+    flat timing: func ss: max_fanout 11198 failing pins
+
+The six bad summaries failed with no end line, an unread line, two slew
+violations, no hold line, an empty summary and no summary. The clock report
+stopped on the missing parasitics file and on the bank netlist without
+registers (``has no registers for clk``).
+
 Not run
 -------
 
-Slew, capacitance and fanout were reported but not judged in any run. The
-``make signoff`` target has not been run from a clean checkout as one
-command; its steps were run one by one as named on this page and in the run
-records.
+Slew, capacitance and fanout were reported but not judged before run
+``flat-top-reference``. The fanout check has no limit to judge on these
+layouts, and only the bad case shows that it counts. Only the layout tool ran
+the flat timing script, so the branch of the narrowed register search that
+serves OpenROAD's own timer was not exercised. The ``make signoff`` target
+has not been run from a clean checkout as one command. Its steps were run one
+by one as named on this page and in the run records, and the clock report
+and the bad cases are not among its steps.
