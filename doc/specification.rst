@@ -525,9 +525,11 @@ multiple of 0.54 um (whole row pairs), so that a copy placed at MX shows the
 same rails at its edges. The planned bank outline is 120.96 x 100.44 um at
 54.0% utilization.
 
-The CI floorplan check holds the placed bank to 53.5% to 54.5%. If trial
-synthesis moves the count, recompute the height with the formula and keep the
-width.
+The target check holds the routed bank to 53.5% to 54.5%. The CI floorplan
+check holds the placed bank 1.0 point lower (52.5% to 53.5%), which is what
+the tree, hold buffers and clock-gate sizing add after placement. If
+synthesis moves the count, recompute the height from the routed content and
+keep the width.
 
 Trial synthesis replaced the planning figures. With clock gates inferred on
 every register group of 16 bits or more, the bank places 17,307, 18,454 and
@@ -628,8 +630,9 @@ That is 2.01 to 1 and 0.191 mm2. The bank pitch is 132.96 um across and
 112.44 um between the rows. The farthest bank register lies about 480 um from
 the west hub's registers.
 
-With the built bank (121.176 x 106.92 um) the placed top is 617.328 x
-313.47 um, 1.97 to 1, with 10.152 um column channels, an 11.88 um spine, a
+With the routed bank (121.176 x 109.08 um) the top is 617.328 x 317.79 um
+(196,178 um2, within the outline goal of 200,000 um2), 1.94 to 1, with
+10.152 um column channels, an 11.88 um spine, a
 39.96 um north margin and a 45.63 um south margin that holds the 5.4 um south
 strip. The top floorplan page derives each of these figures.
 

@@ -12,7 +12,7 @@ reset synchronizers) lies along the bottom of the south margin.
 
 Every size below is derived from the bank outline, which the flow reads from
 the abstract's LEF, so the outline follows the bank when the bank changes. The
-figures are those of the placed bank's abstract, 121.176 x 106.92 um.
+figures are those of the routed bank's abstract, 121.176 x 109.08 um.
 
 Outline
 -------
@@ -26,10 +26,10 @@ dimension            sum                                          um
 ===================  ===========================================  ===============
 core width           2 x 50 (hubs) + 3 x 131.328 (column pitch)   615.168
                      + 121.176
-core height          45.4 (south) + 2 x 106.92 + 12 (spine)       311.31
+core height          45.4 (south) + 2 x 109.08 + 12 (spine)       315.63
                      + 40 (north)
-die                  core + 2 x 1.08                              617.328 x 313.47
-aspect               617.328 / 313.47                             1.97
+die                  core + 2 x 1.08                              617.328 x 317.79
+aspect               617.328 / 317.79                             1.94
 ===================  ===========================================  ===============
 
 The core width and height are rounded up to whole sites (0.054 um) and rows
@@ -52,9 +52,9 @@ quantity           um         source
 column pitch       131.328    19 x 6.912
 column channel     10.152     131.328 - 121.176
 south row, y       46.71      core edge + 45.4, rounded up to a row
-north row, y       165.51     south row + 106.92 + 12, rounded down to a row
-spine              11.88      165.51 - 46.71 - 106.92
-north margin       39.96      core top - (165.51 + 106.92)
+north row, y       167.67     south row + 109.08 + 12, rounded down to a row
+spine              11.88      167.67 - 46.71 - 109.08
+north margin       39.96      core top - (167.67 + 109.08)
 south margin       45.63      south row - core edge
 west hub           50.33      first column - core edge
 east hub           49.68      core edge - last column's east side

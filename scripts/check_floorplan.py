@@ -8,7 +8,9 @@ import re
 import sys
 from collections import defaultdict, deque
 
-UTILIZATION = 54.0
+# The routed bank is held to 54 +/- 0.5% by the target check. The tree, hold buffers and clock-gate sizing add about
+# 1.0 point after placement (runs/l1d_bank_outline.rst), so the placed bank is held 1.0 point lower.
+UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 0.5
 CHAIN_BALANCE = 0.10
 SPINE_PORTS = ("ld0_", "ld1_", "wake_", "clk", "rst_n")

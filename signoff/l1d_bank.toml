@@ -19,14 +19,27 @@ sdc = ["constraints/l1d_bank/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/l1d_bank/mbist.sdc"]
 
-# Port budgets, derived from the top's pipeline in the bank budgets page
+# Port budgets, derived from the top's pipeline in the bank budgets page. The functional inputs come from hub
+# registers over 100 um of bus or more; the reset and scan inputs keep the shorter minimum of 40 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.040, 0.600]
-output_ns = [0.000, 0.640]
+input_ns = [0.080, 0.600]
+output_ns = [0.000, 0.760]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.040, 0.600]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.040, 0.600]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.040, 0.600]
 
 # Macros
 [[macro]]
