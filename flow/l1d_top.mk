@@ -46,7 +46,7 @@ L1D_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: l1d_top_synth l1d_top_floorplan l1d_top_place l1d_top_timing l1d_top_route_check l1d_top_def l1d_top_image \
 	l1d_top_check l1d_top_check_bad l1d_top_force l1d_top_cts l1d_top_grt l1d_top_route l1d_top_final l1d_top_gds \
-	l1d_top_routed_timing l1d_top_routed_image l1d_top_bumps
+	l1d_top_routed_timing l1d_top_routed_check_bad l1d_top_routed_image l1d_top_bumps
 
 l1d_top_force:
 
@@ -213,13 +213,28 @@ $(L1D_TOP_GDS): $(L1D_TOP_BUILD)/stamps/gds
 
 l1d_top_gds: $(L1D_TOP_GDS)
 
+# Parasitics of the final layout from OpenROAD's extractor, which sign-off runs too. The layout tool's own
+# extraction reads long wires lighter, by up to 37 ps of setup slack at SS (runs/l1d_top_correlation.rst).
+L1D_TOP_EXTRACT_EXE ?= openroad
+L1D_TOP_FINAL_SPEF := $(L1D_TOP_RESULTS)/6_final_rcx.spef
+
+$(L1D_TOP_BUILD)/stamps/final_spef: l1d_top_force | $(L1D_TOP_FINAL_DEF)
+	@$(call l1d_top_stamp,$(L1D_TOP_FINAL_DEF) flow/l1d_top/extract_routed.tcl,)
+
+$(L1D_TOP_FINAL_SPEF): $(L1D_TOP_BUILD)/stamps/final_spef
+	@echo "l1d_top: routed parasitics, log in $(L1D_TOP_BUILD)/logs/extract_routed.log"
+	@mkdir -p $(L1D_TOP_BUILD)/logs
+	L1D_TOP_SPEF=$@ $(L1D_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/l1d_top/extract_routed.tcl) \
+		OPENROAD_EXE=$(shell command -v $(L1D_TOP_EXTRACT_EXE)) > $(L1D_TOP_BUILD)/logs/extract_routed.log 2>&1 \
+		|| { tail -30 $(L1D_TOP_BUILD)/logs/extract_routed.log; exit 1; }
+
 # Setup and hold at SS and at FF, each corner in a session of its own, on the global routes and on the extracted
 # final layout
 L1D_TOP_ROUTED_REPORTS := $(foreach stage,grt final,$(foreach corner,slow fast,$(L1D_TOP_BUILD)/reports/$(stage)_func_$(corner).txt))
 
-$(L1D_TOP_BUILD)/stamps/routed_timing: l1d_top_force | $(L1D_TOP_FINAL_DEF)
-	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/6_final.odb $(L1D_TOP_SDC) flow/l1d_top/report_stage.tcl \
-		flow/l1d_top/slvt_views.tcl,)
+$(L1D_TOP_BUILD)/stamps/routed_timing: l1d_top_force | $(L1D_TOP_FINAL_SPEF)
+	@$(call l1d_top_stamp,$(L1D_TOP_GRT) $(L1D_TOP_RESULTS)/6_final.odb $(L1D_TOP_FINAL_SPEF) $(L1D_TOP_SDC) \
+		flow/l1d_top/report_stage.tcl flow/l1d_top/slvt_views.tcl,)
 
 $(L1D_TOP_BUILD)/reports/grt_func_%.txt: $(L1D_TOP_BUILD)/stamps/routed_timing
 	@mkdir -p $(@D) $(L1D_TOP_BUILD)/logs
@@ -229,12 +244,29 @@ $(L1D_TOP_BUILD)/reports/grt_func_%.txt: $(L1D_TOP_BUILD)/stamps/routed_timing
 
 $(L1D_TOP_BUILD)/reports/final_func_%.txt: $(L1D_TOP_BUILD)/stamps/routed_timing
 	@mkdir -p $(@D) $(L1D_TOP_BUILD)/logs
-	L1D_TOP_STAGE=6_final L1D_TOP_CORNER=$* L1D_TOP_REPORT=$(abspath $@) $(L1D_TOP_ORFS) run \
-		RUN_SCRIPT=$(abspath flow/l1d_top/report_stage.tcl) > $(L1D_TOP_BUILD)/logs/final_timing_$*.log 2>&1 \
-		|| { tail -30 $(L1D_TOP_BUILD)/logs/final_timing_$*.log; exit 1; }
+	L1D_TOP_STAGE=6_final L1D_TOP_CORNER=$* L1D_TOP_SPEF=$(abspath $(L1D_TOP_FINAL_SPEF)) L1D_TOP_REPORT=$(abspath $@) \
+		$(L1D_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/l1d_top/report_stage.tcl) \
+		> $(L1D_TOP_BUILD)/logs/final_timing_$*.log 2>&1 || { tail -30 $(L1D_TOP_BUILD)/logs/final_timing_$*.log; exit 1; }
 
+# Check the final reports' setup and hold WNS, each of which must be there and not negative:
+# $(call l1d_top_slack_check,REPORTS)
+l1d_top_slack_check = awk '/^(setup|hold) wns -?[0-9.]+ ps$$/ { found++; if ($$3 < 0) { print FILENAME ": " $$0; missed = 1 } } \
+	END { if (found != 2 * (ARGC - 1)) { print "a report lacks its setup or hold WNS"; missed = 1 } exit missed }' $(1)
+
+# Fail where the final layout misses setup or hold on these parasitics, before sign-off does
 l1d_top_routed_timing: $(L1D_TOP_ROUTED_REPORTS)
 	@for report in $^; do echo "$$report"; sed -n '2,7p' $$report; done
+	@$(call l1d_top_slack_check,$(filter %/final_func_slow.txt %/final_func_fast.txt,$^)) \
+		|| { echo "l1d_top: the final layout misses timing"; exit 1; }
+
+# Slack check on a report that misses setup and on one without its hold line, which must both fail
+l1d_top_routed_check_bad:
+	@mkdir -p $(L1D_TOP_BUILD)/bad
+	@printf 'stage 6_final, corner slow\nsetup wns -8.8 ps\nhold wns 31.6 ps\n' > $(L1D_TOP_BUILD)/bad/final_func_slow.txt
+	@printf 'stage 6_final, corner fast\nsetup wns 186.7 ps\n' > $(L1D_TOP_BUILD)/bad/final_func_fast.txt
+	@for report in $(L1D_TOP_BUILD)/bad/final_func_slow.txt $(L1D_TOP_BUILD)/bad/final_func_fast.txt; do \
+		if $(call l1d_top_slack_check,$$report); then echo "the slack check passed $$report"; exit 1; \
+		else echo "the slack check failed $$report, as it must"; fi; done
 
 # Picture of the routed top
 $(L1D_TOP_BUILD)/stamps/routed_image: l1d_top_force | $(L1D_TOP_FINAL_DEF)

@@ -12,11 +12,14 @@ set slvt_corners [list "" [expr {$corner eq "slow" ? "SS" : "FF"}]]
 source flow/l1d_top/slvt_views.tcl
 source $::env(LAYER_PARASITICS_FILE)
 
-# Take extracted parasitics where the stage has them, else the global routes
+# Take the parasitics given in L1D_TOP_SPEF, else those extracted at the stage, else the global routes
 set spef $::env(RESULTS_DIR)/$::env(L1D_TOP_STAGE).spef
+if {[info exists ::env(L1D_TOP_SPEF)]} {
+  set spef $::env(L1D_TOP_SPEF)
+}
 if {[file exists $spef]} {
   read_spef $spef
-  set source extracted
+  set source "extracted, [file tail $spef]"
 } else {
   estimate_parasitics -global_routing
   set source "global routes"
