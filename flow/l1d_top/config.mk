@@ -15,7 +15,9 @@ export L1D_TOP_FLOW_SDC = $(abspath constraints/l1d_top/flow.sdc)
 
 # Libraries
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+# Repair may use SLVT cells on the paths across the die, which the buses' wire delay leaves short at SS. Flops and
+# clock buffers stay RVT, the first flavour named.
+export ASAP7_USE_VT = RVT LVT SLVT
 export L1D_BANK_LEF = $(L1D_BANK_VIEWS)/l1d_bank.lef
 export ADDITIONAL_LEFS = $(L1D_BANK_LEF)
 export ADDITIONAL_LIBS = $(L1D_BANK_VIEWS)/l1d_bank_ss.lib

@@ -1,8 +1,9 @@
 # l1d_top SLVT swap on the routed top
 
-# Sign-off times the long bus paths from the hubs to the far banks up to 40 ps slower than the flow's own extraction
-# does. The worst path to each endpoint that sign-off failed (L1D_TOP_ECO_ENDPOINTS) gets SLVT cells. Each SLVT cell
-# has the footprint and pins of its LVT and RVT twins, so no cell moves and no route changes.
+# Sign-off times the long bus paths from the hubs to the far banks up to 37 ps slower than the flow's own extraction
+# does. The worst path to each endpoint that sign-off failed (L1D_TOP_ECO_ENDPOINTS), and to each endpoint within
+# L1D_TOP_ECO_MARGIN of failing here, gets SLVT cells. Each SLVT cell has the footprint and pins of its LVT and RVT
+# twins, so no cell moves and no route changes.
 set slvt_corners {slow SS fast FF}
 source flow/l1d_top/slvt_views.tcl
 
@@ -16,32 +17,45 @@ set db [ord::get_db]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Collect the data cells of the worst path to each listed endpoint, from its startpoint on, so that the clock tree
-# keeps its cells
-set candidates [dict create]
+# Collect the data cells of a path from its startpoint on, so that the clock tree keeps its cells
+set ::candidates [dict create]
+proc collect_path_cells {path_end} {
+  set pins [[$path_end path] pins]
+  set names [lmap pin $pins { get_full_name $pin }]
+  set first [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+  set last [lsearch -exact $names [get_full_name [get_property $path_end endpoint]]]
+  if {$first < 0 || $last < 0} { error "eco: no data path found to [get_full_name [get_property $path_end endpoint]]" }
+  foreach pin [lrange $pins [expr {min($first, $last)}] [expr {max($first, $last)}]] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    dict set ::candidates [get_full_name $inst] 1
+  }
+}
+
+# Take the worst path to each listed endpoint
 set ends 0
 set listing [open $::env(L1D_TOP_ECO_ENDPOINTS)]
 foreach line [split [read $listing] "\n"] {
   set endpoint [lindex [regsub {#.*} $line ""] 0]
   if {$endpoint eq ""} continue
   incr ends
-  set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
-  set pins [[$path_end path] pins]
-  set names [lmap pin $pins { get_full_name $pin }]
-  set first [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
-  set last [lsearch -exact $names [get_full_name [get_property $path_end endpoint]]]
-  if {$first < 0 || $last < 0} { error "eco: no data path found to $endpoint" }
-  foreach pin [lrange $pins [expr {min($first, $last)}] [expr {max($first, $last)}]] {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || $inst eq ""} continue
-    dict set candidates [get_full_name $inst] 1
-  }
+  collect_path_cells [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
 }
 close $listing
 
+# Take the worst path to every endpoint within L1D_TOP_ECO_MARGIN ps of failing setup on this extraction, which
+# reads long wires lighter than sign-off's (runs/l1d_top_correlation.rst)
+set near 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(L1D_TOP_ECO_MARGIN) -group_path_count 2000 \
+    -endpoint_path_count 1] {
+  incr near
+  collect_path_cells $path_end
+}
+puts "eco: $near endpoints within $::env(L1D_TOP_ECO_MARGIN) ps of failing setup"
+
 # Swap each to its SLVT twin, where the kit has one
 set swapped {}
-foreach name [dict keys $candidates] {
+foreach name [dict keys $::candidates] {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} continue
   set master [[$inst getMaster] getName]
@@ -53,9 +67,11 @@ foreach name [dict keys $candidates] {
 }
 puts "eco: $ends endpoints listed, [llength $swapped] cells swapped to SLVT"
 
-# Take back the swaps on any path that now misses hold
+# Take back the swaps on any path that now has less hold slack than L1D_TOP_ECO_HOLD_MARGIN, which covers what this
+# extraction reads lighter than sign-off's at FF
 set restored 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(L1D_TOP_ECO_HOLD_MARGIN) -group_path_count 2000 \
+    -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     set inst [$pin instance]
     if {$inst eq "NULL" || $inst eq ""} continue

@@ -14,12 +14,14 @@ export POST_DETAIL_ROUTE_TCL = flow/l1d_top/post_route.tcl
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = flow/l1d_top/final_report.tcl
-export ADDITIONAL_GDS = $(L1D_BANK_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export ADDITIONAL_GDS = $(L1D_BANK_GDS)
 
-# SLVT swap after the routed repair, on the worst path to each endpoint listed (flow/l1d_top/eco_vt.tcl). The
-# filler placer fills each gap with cells of its neighbours' implant, so it needs SLVT fillers beside them.
+# SLVT swap after the routed repair, on the worst path to each endpoint listed and to each endpoint within the margin
+# (in ps) of failing setup (flow/l1d_top/eco_vt.tcl). The
+# filler placer fills each gap with cells of its neighbours' implant, so it needs SLVT fillers beside the SLVT cells
+# that repair and the swap place.
 export L1D_TOP_ECO_ENDPOINTS = flow/l1d_top/eco_endpoints.txt
+export L1D_TOP_ECO_MARGIN = 60
+export L1D_TOP_ECO_HOLD_MARGIN = 10
 export FILL_CELLS = $(addsuffix R, $(FILL_CELLS_T)) $(addsuffix SL, $(FILL_CELLS_T))
 
-# Stream the SLVT cells with their LEF, or the GDS writer places them as empty cells without their size
-export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
