@@ -33,8 +33,8 @@ bank SDC      ``l1d_bank/l1d_bank_func.sdc``,  ``constraints/l1d_bank/*.sdc``   
 bank GDS      ``l1d_bank/l1d_bank.gds``        ``l1d_bank_final.gds``           ``l1d_bank_final``
 top GDS       ``l1d_top/l1d_top.gds``          ``6_final.gds``, banks merged    ``l1d_top_gds``
 top LEF       ``l1d_top/l1d_top.lef``          ``6_final.odb``                  ``views``
-top Liberty   ``l1d_top/l1d_top_ss.lib``,      ``6_final.odb`` and              ``views``
-              ``_tt``, ``_ff``                 ``6_final.spef``
+top Liberty   ``l1d_top/l1d_top_ss.lib``,      ``6_final.odb`` and the          ``views``
+              ``_tt``, ``_ff``                 top's sign-off SPEF
 top netlist   ``l1d_top/l1d_top.v``            ``6_final.v``                    ``l1d_top_final``
 top SPEF      ``l1d_top/l1d_top_ss.spef``,     ``parasitics/SS.spef``, ``TT``,  ``signoff_top``
               ``_tt``, ``_ff``                 ``FF`` of the top's sign-off

@@ -19,12 +19,15 @@ SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one 
 
 signoff_force:
 
-# Whole sign-off runs, the bank first, since the top's levels check reads its verdict
+# Whole sign-off runs, the bank first, since the top's levels check reads its verdict. SIGNOFF_FLAGS adds options
+# such as --record.
+SIGNOFF_FLAGS ?=
+
 signoff_bank:
-	signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BANK_OUT)
+	signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BANK_OUT)
 
 signoff_top:
-	signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
 
 # Flat timing inputs, by default the final netlists and extracted parasitics of both sign-off runs
 FLAT_OUT ?= build/flat_timing
@@ -223,18 +226,30 @@ signoff_targets_bad:
 		echo "check_targets failed targets_bad_$$case on its $$(wc -l < $(TARGETS_CASES)/targets_bad_$$case/expected_failures) listed targets, as it must"; \
 	done
 
-# Every level from the checkout to GDS, then each sign-off step. A failing step does not stop the later ones,
-# so that one run lists every miss.
-SIGNOFF_STEPS ?= signoff_bank signoff_top flat_timing signoff_targets $(SIGNOFF_GATE_SIMS)
+# Every level from the checkout to GDS, then each sign-off step. The bank's whole run goes beside the top's layout,
+# which reads only the bank's abstract and GDS. A failing step does not stop the later ones, so that one run lists
+# every miss. The whole runs write their figures to runs/signoff.csv, and apply the release bars once
+# signoff/pending lists nothing.
+SIGNOFF_STEPS ?= signoff_top flat_timing clock_report signoff_targets $(SIGNOFF_GATE_SIMS) views
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+SIGNOFF_OPEN = $(shell grep -cv '^[[:space:]]*\(\#.*\)\?$$' signoff/pending 2>/dev/null || true)
+SIGNOFF_RUN_FLAGS = --record $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
+SIGNOFF_LOGS ?= build/signoff_logs
 
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(SIGNOFF_OPEN) rows pending, whole runs with $(SIGNOFF_RUN_FLAGS)"
 	$(SIGNOFF_MAKE) $(SIGNOFF_BANK_LAYOUT)
-	$(SIGNOFF_MAKE) $(SIGNOFF_TOP_LAYOUT)
 	@failed=""; \
+	echo "signoff: signoff_bank beside the top's layout, log in $(SIGNOFF_LOGS)/signoff_bank.log"; \
+	$(SIGNOFF_MAKE) signoff_bank SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" > $(SIGNOFF_LOGS)/signoff_bank.log 2>&1 & bank=$$!; \
+	$(SIGNOFF_MAKE) $(SIGNOFF_TOP_LAYOUT) || failed="$$failed top-layout"; \
+	wait $$bank || failed="$$failed signoff_bank"; \
+	cat $(SIGNOFF_LOGS)/signoff_bank.log; \
+	case "$$failed" in *top-layout*) echo "signoff: failed:$$failed"; exit 1 ;; esac; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
-		$(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \
+		$(SIGNOFF_MAKE) $$step SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

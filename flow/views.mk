@@ -147,11 +147,11 @@ $(VIEWS_LOGS)/l1d_top_abstract.sdc: constraints/l1d_top/flow.sdc constraints/l1d
 	mv $@.new $@
 
 $(VIEWS_DIR)/l1d_top/l1d_top_%.lib: $(VIEWS_TOP_FINAL) $(VIEWS_DIR)/l1d_bank/l1d_bank_%.lib \
-		$(VIEWS_LOGS)/l1d_top_abstract.sdc flow/l1d_top/abstract.tcl
+		$(VIEWS_SIGNOFF_TOP)/parasitics/SS.spef $(VIEWS_LOGS)/l1d_top_abstract.sdc flow/l1d_top/abstract.tcl
 	$(call views_session,L1D_TOP_LIBS="$(call views_top_libs,$(VIEWS_KIT_$*)) $(VIEWS_DIR)/l1d_bank/l1d_bank_$*.lib" \
-		L1D_TOP_DB=$(VIEWS_TOP_RESULTS)/6_final.odb L1D_TOP_SPEF=$(VIEWS_TOP_RESULTS)/6_final.spef \
+		L1D_TOP_DB=$(VIEWS_TOP_RESULTS)/6_final.odb L1D_TOP_SPEF=$(VIEWS_SIGNOFF_TOP)/parasitics/$(VIEWS_KIT_$*).spef \
 		L1D_TOP_ABSTRACT_SDC=$(VIEWS_LOGS)/l1d_top_abstract.sdc L1D_TOP_CORNER=$* L1D_TOP_VIEW=$@.new,\
-		flow/l1d_top/abstract.tcl,l1d_top_$*_lib,$(VIEWS_TOP_RESULTS)/6_final.odb with 6_final.spef and l1d_bank_$*.lib,estimate)
+		flow/l1d_top/abstract.tcl,l1d_top_$*_lib,$(VIEWS_TOP_RESULTS)/6_final.odb with sign-off's $(VIEWS_KIT_$*).spef and l1d_bank_$*.lib,estimate)
 	@grep "^abstract:" $(VIEWS_LOGS)/l1d_top_$*_lib.log
 
 # Manifest of every view, written last, so that a folder without one is incomplete
