@@ -9,10 +9,10 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Final targets of the layout flows and the gate-level simulations, run by name. The bank's give its GDS, the DEF
-# and netlist that sign-off reads and the abstract from the routed bank; the top's give its merged GDS and the
-# bump feed points.
+# and netlist that sign-off reads and the abstract from the routed bank; the top's give its merged GDS, the
+# bump feed points and the flow's own timing on sign-off's extraction, which must not miss.
 SIGNOFF_BANK_LAYOUT ?= l1d_bank_final l1d_bank_final_def l1d_bank_abstract
-SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps
+SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps l1d_top_routed_timing
 SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one gate_mbist_all
 
 .PHONY: signoff signoff_bank signoff_top flat_timing signoff_targets signoff_targets_bad signoff_force
