@@ -16,11 +16,11 @@ Running it
 Run it from the repository root, outside CI, once nothing else is using most
 of the machine::
 
-    make signoff NUM_CORES=4
+    make signoff
 
-It takes these steps in order. The two layout steps must pass, since every
-later step reads their results. The later steps all run even when one of them
-fails, and the last line names every step that failed.
+It takes these steps. The two layout steps must pass, since every later step
+reads their results. The later steps all run even when one of them fails, and
+the last line names every step that failed.
 
 ===================  ==========================================================
 step                 what runs
@@ -29,28 +29,39 @@ bank layout          ``l1d_bank_final``, ``l1d_bank_final_def`` and
                      ``l1d_bank_abstract``: the bank to GDS, the DEF and
                      netlist that sign-off reads, and the abstract from the
                      routed bank (``SIGNOFF_BANK_LAYOUT``)
-top layout           ``l1d_top_gds`` and ``l1d_top_bumps``: the top to its
-                     merged GDS, and the bump feed points
-                     (``SIGNOFF_TOP_LAYOUT``)
 ``signoff_bank``     ``signoff run signoff/l1d_bank.toml`` into
-                     ``build/signoff_bank``
+                     ``build/signoff_bank``, started as soon as the bank is
+                     built and run beside the next two steps
+top layout           ``l1d_top_gds``, ``l1d_top_bumps`` and
+                     ``l1d_top_routed_timing``: the top to its merged GDS, the
+                     bump feed points, and the flow's own timing on sign-off's
+                     extraction, which fails on negative slack
+                     (``SIGNOFF_TOP_LAYOUT``)
 ``signoff_top``      ``signoff run signoff/l1d_top.toml`` into
                      ``build/signoff_top``
 ``flat_timing``      flat timing of the top with the eight banks, every mode,
                      setup at SS and hold at SS and FF
+``clock_report``     insertion delay and skew of both levels and the flat
+                     design
 ``signoff_targets``  ``scripts/check_targets.py`` on both levels
-gate simulations     ``gate_scan_bank``, ``gate_scan_top`` and
-                     ``gate_reset_top`` (``SIGNOFF_GATE_SIMS``)
+gate simulations     scan shift of both levels, the four-state reset and MBIST
+                     from the TAP on one macro and on all 80
+                     (``SIGNOFF_GATE_SIMS``)
+``views``            the hand-off views (see the views document)
 ===================  ==========================================================
 
-Each step is also a make target of its own. The bank must be signed off
-before the top, because the top's ``levels`` check reads the bank's verdict.
-The top's configuration must therefore name the bank's report
-(``build/signoff_bank/report.json``) in its ``[[macro]]`` entry. A whole
-sign-off run of the top needs most of the machine's memory, so start it only
-when no other large job is running. ``SIGNOFF_JOBS`` (default 4) sets the
-cores that each sign-off run uses, and ``SIGNOFF_STEPS`` lists the steps
-that follow the layouts.
+Each step is also a make target of its own. The top's ``levels`` check reads
+the bank's verdict (``build/signoff_bank/report.json``, named in the top's
+``[[macro]]`` entry), and it is the last check of the top's run, so the
+bank's run has about half an hour in hand. ``SIGNOFF_BANK_JOBS`` (5) and
+``SIGNOFF_TOP_JOBS`` (10) set the cores of the two whole runs, and
+``SIGNOFF_STEPS`` lists the steps that follow them.
+
+When ``signoff/pending`` lists nothing, both whole runs apply the release
+bars (``--release``). Their ``record`` check then compares each run's main
+figures with ``runs/signoff.csv``, within 2%. Write that file beforehand with
+``make signoff_record``, which runs both levels with ``--record``, one after
+the other because each rewrites the file, and commit it.
 
 Flat timing
 -----------

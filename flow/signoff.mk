@@ -15,7 +15,7 @@ SIGNOFF_BANK_LAYOUT ?= l1d_bank_final l1d_bank_final_def l1d_bank_abstract
 SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps l1d_top_routed_timing
 SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one gate_mbist_all
 
-.PHONY: signoff signoff_bank signoff_top flat_timing signoff_targets signoff_targets_bad signoff_force
+.PHONY: signoff signoff_bank signoff_top signoff_record flat_timing signoff_targets signoff_targets_bad signoff_force
 
 signoff_force:
 
@@ -226,30 +226,46 @@ signoff_targets_bad:
 		echo "check_targets failed targets_bad_$$case on its $$(wc -l < $(TARGETS_CASES)/targets_bad_$$case/expected_failures) listed targets, as it must"; \
 	done
 
-# Every level from the checkout to GDS, then each sign-off step. The bank's whole run goes beside the top's layout,
-# which reads only the bank's abstract and GDS. A failing step does not stop the later ones, so that one run lists
-# every miss. The whole runs write their figures to runs/signoff.csv, and apply the release bars once
-# signoff/pending lists nothing.
-SIGNOFF_STEPS ?= signoff_top flat_timing clock_report signoff_targets $(SIGNOFF_GATE_SIMS) views
+# Every level from the checkout to GDS, then each sign-off step. The bank's whole run starts once the bank is built
+# and runs beside the top's layout and whole run, which reads the bank's verdict only in its last check, about half
+# an hour after the bank's run ends. A failing step does not stop the later ones, so that one run lists every miss.
+# The whole runs apply the release bars once signoff/pending lists nothing, and then compare their figures with
+# runs/signoff.csv, which a run of its own writes beforehand (signoff_record).
+SIGNOFF_STEPS ?= flat_timing clock_report signoff_targets $(SIGNOFF_GATE_SIMS) views
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_OPEN = $(shell grep -cv '^[[:space:]]*\(\#.*\)\?$$' signoff/pending 2>/dev/null || true)
-SIGNOFF_RUN_FLAGS = --record $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
+SIGNOFF_RUN_FLAGS = $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
+SIGNOFF_BANK_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_LOGS ?= build/signoff_logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(SIGNOFF_OPEN) rows pending, whole runs with $(SIGNOFF_RUN_FLAGS)"
+	@echo "signoff: $(SIGNOFF_OPEN) rows pending, whole runs with '$(SIGNOFF_RUN_FLAGS)'"
 	$(SIGNOFF_MAKE) $(SIGNOFF_BANK_LAYOUT)
 	@failed=""; \
-	echo "signoff: signoff_bank beside the top's layout, log in $(SIGNOFF_LOGS)/signoff_bank.log"; \
-	$(SIGNOFF_MAKE) signoff_bank SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" > $(SIGNOFF_LOGS)/signoff_bank.log 2>&1 & bank=$$!; \
+	echo "signoff: signoff_bank beside the top, log in $(SIGNOFF_LOGS)/signoff_bank.log"; \
+	$(SIGNOFF_MAKE) signoff_bank SIGNOFF_JOBS=$(SIGNOFF_BANK_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" \
+		> $(SIGNOFF_LOGS)/signoff_bank.log 2>&1 & bank=$$!; \
 	$(SIGNOFF_MAKE) $(SIGNOFF_TOP_LAYOUT) || failed="$$failed top-layout"; \
+	case "$$failed" in \
+		*top-layout*) ;; \
+		*) echo "signoff: signoff_top"; \
+			$(SIGNOFF_MAKE) signoff_top SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" \
+			|| failed="$$failed signoff_top" ;; \
+	esac; \
 	wait $$bank || failed="$$failed signoff_bank"; \
-	cat $(SIGNOFF_LOGS)/signoff_bank.log; \
+	echo "signoff: signoff_bank"; cat $(SIGNOFF_LOGS)/signoff_bank.log; \
 	case "$$failed" in *top-layout*) echo "signoff: failed:$$failed"; exit 1 ;; esac; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
-		$(SIGNOFF_MAKE) $$step SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" || failed="$$failed $$step"; \
+		$(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Write the figures of both levels' whole runs to runs/signoff.csv, for the release runs to compare with. The runs
+# go one after the other, since each rewrites the file.
+signoff_record:
+	$(SIGNOFF_MAKE) signoff_bank SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS=--record
+	$(SIGNOFF_MAKE) signoff_top SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS=--record
