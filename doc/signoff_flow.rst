@@ -215,40 +215,37 @@ one level as::
 ``make signoff_targets`` runs it on both levels and keeps the output in
 ``build/targets``.
 
-==========================  =====================================  ==========================================
-target                      figure                                 bound
-==========================  =====================================  ==========================================
-bank utilization            cells, taps and macros over the core   53.5 to 54.5%
-                            (``CORE_AREA``), fill and decap left
-                            out
-bank pin sides              spine ports (``ld0_*``, ``ld1_*``,      every pin on its edge
-                            ``wake_*``, ``clk``, ``rst_n``) on the
-                            south edge, the other ports on the
-                            north edge
-bank SLVT share             SLVT cells over standard cells,         at most 25%
-                            fill, decap and taps left out
-bank placed instances       sign-off's ``placed_cells``             at most 48,000
-top aspect                  die width over height                  1.8 to 2.2
-top channels                gap between neighbouring banks in a     more than 0 and at most 12 um
-                            row
-top spine                   gap between the two rows of banks       more than 0 and at most 12 um
-top north margin            core top to the north row               at least 39.5 um
-top south margin            south row to the core bottom            at least 44.9 um
-top pin sides               ``core_*`` and ``clk`` west, ``l2_*``   every pin on its edge
-                            east, the AHB-Lite, TAP, reset, scan
-                            and test pins and ``hclk`` south
-top SLVT share              as for the bank, the top's own cells    at most 25%
-SLVT share in all           the top's cells and eight banks         at most 25%
-top placed instances        sign-off's ``placed_cells`` of the      at most 32,000
-                            top's own cells
-placed instances in all     the top's and eight banks'              187,200 to 228,800
-                            ``placed_cells``
-IR drop per rail            worst drop of a cell or macro in        bank 0.8%, top 1.6% (the limits files)
-                            ``ir/NET.voltage.csv``, over the
-                            supply of the power corner
-IR drop of both levels      the bank's and the top's drop on one    at most 2.4%
-                            rail, added
-==========================  =====================================  ==========================================
+========================  ==============================================  ======================================
+target                    figure                                          bound
+========================  ==============================================  ======================================
+bank utilization          cells, taps and macros over the core, which     53.5 to 54.5%
+                          the layout's rows give and ``CORE_AREA`` must
+                          match; fill and decap left out
+bank pin sides            spine ports (``ld0_*``, ``ld1_*``, ``wake_*``,  every pin on its edge
+                          ``clk``, ``rst_n``) on the south edge, the
+                          other ports on the north edge
+bank SLVT share           SLVT cells over standard cells, fill, decap     at most 25%
+                          and taps left out
+bank placed instances     sign-off's ``placed_cells``                     19,100 within 10%
+top aspect                die width over height                           1.8 to 2.2
+top channels              gap between neighbouring banks in a row         more than 0 and at most 12 um
+top spine                 gap between the two rows of banks               more than 0 and at most 12 um
+top north margin          core top to the north row                       at least 39.5 um
+top south margin          south row to the core bottom                    at least 44.9 um
+top pin sides             ``core_*`` and ``clk`` west, ``l2_*`` east,     every pin on its edge
+                          the AHB-Lite, TAP, reset, scan and test pins
+                          and ``hclk`` south
+top SLVT share            as for the bank, the top's own cells            at most 25%
+SLVT share in all         the top's cells and eight banks                 at most 25%
+top placed instances      sign-off's ``placed_cells`` of the top's own    45,600 within 10%
+                          cells
+placed instances in all   the top's and eight banks' ``placed_cells``     208,000 within 10%
+IR drop per rail          worst drop of a cell or macro in                bank 0.8%, top 1.6% (the limits files)
+                          ``ir/NET.voltage.csv``, over the supply of the
+                          power corner
+IR drop of both levels    the bank's and the top's drop on one rail,      at most 2.4%
+                          added
+========================  ==============================================  ======================================
 
 The margins are the widths that the top floorplan derives for the buses of
 each row (39.5 um), and the south strip's 5.4 um below the south row. The
