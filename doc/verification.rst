@@ -112,6 +112,19 @@ is, and that no valid output is high. It also checks that the sweep ends
 hold both stores. The bank testbench drives the ports directly, with
 ``miss_ready`` and ``wb_ready`` held high and every wake granted.
 
+``make unit`` runs two unit testbenches (about two minutes, and first in
+``make ci``). ``tests/bank`` drives one bank at the configured staging depth
+through basic, random, victim, load-store, fill-rate, peak and MBIST runs.
+``tests/south`` checks the TAP, the AHB-Lite slave and the MBIST controller
+of the south strip against a model of the eight banks' MBIST ports, and
+fails on a test name it does not know.
+
+The gate-level benches in ``tb/gate`` run on the final netlists: scan shift
+through every chain of both levels, a four-state reset of the top, and MBIST
+started and read back through the TAP on one macro and on all 80, with and
+without a planted fault (``flow/gate_sim.mk``, records in the runs folder's
+gate simulation page).
+
 Reference model
 ---------------
 
@@ -757,6 +770,5 @@ passed, so the expected error was missing).
 
 What is not checked: the counters' wrap, the exact cycles of the initial
 credits, ``dr09_staging_credits`` at a staging depth other than the built
-one, the twin-word replay described under the mutant survivors, and the
-gate-level runs, which the sign-off command makes.
+one, and the twin-word replay described under the mutant survivors.
 

@@ -57,7 +57,7 @@ placement), ``l1d_bank_ci_path.rst`` (times of the bank's CI steps) and
 ``l1d_top_placement.rst`` (the top's outline, regions, chains and timing at
 placement, with the global route check of each run), ``l1d_bank_routing.rst``
 and ``l1d_top_routing.rst`` (trees, routing, GDS and the runs that closed
-them), ``gate_simulation.rst`` (scan shift and four-state reset) and
+them), ``gate_simulation.rst`` (scan shift, four-state reset and MBIST from the TAP) and
 ``flat_timing.rst`` and ``l1d_top_ir.rst`` (the top's IR drop and its grid). Each names the runs of
 its rows. The top's rows time the top with the bank's SS abstract, hold at SS,
 and their area is the top's own cells without the banks.
