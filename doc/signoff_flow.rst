@@ -31,7 +31,7 @@ bank layout          ``l1d_bank_final``, ``l1d_bank_final_def`` and
                      routed bank (``SIGNOFF_BANK_LAYOUT``)
 ``signoff_bank``     ``signoff run signoff/l1d_bank.toml`` into
                      ``build/signoff_bank``, started as soon as the bank is
-                     built and run beside the next two steps
+                     built and run beside the top's layout
 top layout           ``l1d_top_gds``, ``l1d_top_bumps`` and
                      ``l1d_top_routed_timing``: the top to its merged GDS, the
                      bump feed points, and the flow's own timing on sign-off's
@@ -50,12 +50,13 @@ gate simulations     scan shift of both levels, the four-state reset and MBIST
 ``views``            the hand-off views (see the views document)
 ===================  ==========================================================
 
-Each step is also a make target of its own. The top's ``levels`` check reads
-the bank's verdict (``build/signoff_bank/report.json``, named in the top's
-``[[macro]]`` entry), and it is the last check of the top's run, so the
-bank's run has about half an hour in hand. ``SIGNOFF_BANK_JOBS`` (5) and
-``SIGNOFF_TOP_JOBS`` (10) set the cores of the two whole runs, and
-``SIGNOFF_STEPS`` lists the steps that follow them.
+Each step is also a make target of its own. The top's whole run starts only
+after the bank's has ended, because its ``power``, ``ir`` and ``levels``
+checks read the bank's report (``build/signoff_bank/report.json``, named in
+the top's ``[[macro]]`` entry), and a run empties its folder when it starts.
+``SIGNOFF_BANK_JOBS`` (6) and ``SIGNOFF_TOP_JOBS`` (13) set the cores of the
+two whole runs, and ``SIGNOFF_STEPS`` lists the steps that follow the bank's.
+The whole of ``make signoff`` takes about two and a half hours.
 
 When ``signoff/pending`` lists nothing, both whole runs apply the release
 bars (``--release``). Their ``record`` check then compares each run's main

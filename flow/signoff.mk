@@ -227,16 +227,16 @@ signoff_targets_bad:
 	done
 
 # Every level from the checkout to GDS, then each sign-off step. The bank's whole run starts once the bank is built
-# and runs beside the top's layout and whole run, which reads the bank's verdict only in its last check, about half
-# an hour after the bank's run ends. A failing step does not stop the later ones, so that one run lists every miss.
-# The whole runs apply the release bars once signoff/pending lists nothing, and then compare their figures with
-# runs/signoff.csv, which a run of its own writes beforehand (signoff_record).
-SIGNOFF_STEPS ?= flat_timing clock_report signoff_targets $(SIGNOFF_GATE_SIMS) views
+# and runs beside the top's layout. The top's whole run waits for the bank's verdict, because its power, ir and
+# levels checks read the bank's report. A failing step does not stop the later ones, so that one run lists every
+# miss. The whole runs apply the release bars once signoff/pending lists nothing, and then compare their figures
+# with runs/signoff.csv, which runs of their own write beforehand (signoff_record).
+SIGNOFF_STEPS ?= signoff_top flat_timing clock_report signoff_targets $(SIGNOFF_GATE_SIMS) views
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_OPEN = $(shell grep -cv '^[[:space:]]*\(\#.*\)\?$$' signoff/pending 2>/dev/null || true)
 SIGNOFF_RUN_FLAGS = $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
-SIGNOFF_BANK_JOBS ?= 5
-SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_BANK_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 13
 SIGNOFF_LOGS ?= build/signoff_logs
 
 signoff:
@@ -244,22 +244,17 @@ signoff:
 	@echo "signoff: $(SIGNOFF_OPEN) rows pending, whole runs with '$(SIGNOFF_RUN_FLAGS)'"
 	$(SIGNOFF_MAKE) $(SIGNOFF_BANK_LAYOUT)
 	@failed=""; \
-	echo "signoff: signoff_bank beside the top, log in $(SIGNOFF_LOGS)/signoff_bank.log"; \
+	echo "signoff: signoff_bank beside the top's layout, log in $(SIGNOFF_LOGS)/signoff_bank.log"; \
 	$(SIGNOFF_MAKE) signoff_bank SIGNOFF_JOBS=$(SIGNOFF_BANK_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" \
 		> $(SIGNOFF_LOGS)/signoff_bank.log 2>&1 & bank=$$!; \
 	$(SIGNOFF_MAKE) $(SIGNOFF_TOP_LAYOUT) || failed="$$failed top-layout"; \
-	case "$$failed" in \
-		*top-layout*) ;; \
-		*) echo "signoff: signoff_top"; \
-			$(SIGNOFF_MAKE) signoff_top SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" \
-			|| failed="$$failed signoff_top" ;; \
-	esac; \
 	wait $$bank || failed="$$failed signoff_bank"; \
 	echo "signoff: signoff_bank"; cat $(SIGNOFF_LOGS)/signoff_bank.log; \
 	case "$$failed" in *top-layout*) echo "signoff: failed:$$failed"; exit 1 ;; esac; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
-		$(SIGNOFF_MAKE) $$step || failed="$$failed $$step"; \
+		$(SIGNOFF_MAKE) $$step SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" \
+			|| failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
