@@ -95,23 +95,53 @@ top-v7 on OpenROAD's (``l1d_top_routed_timing``). Flat timing of top-v7
 (``build/flat_v7``, with the bank's run ``signoff_bank_v3``) passes every
 mode, ports included, with no slew, capacitance or fanout violation.
 
+SLVT only in the swap
+---------------------
+
+Top-v7 met timing, but 17,153 of its 48,397 own placed instances were SLVT
+(35.4%), against the specification's 25%, because the routed repair took
+SLVT for 13,823 of its repeaters. The whole design stood at 8.6%, but the
+target check judges each level, and SLVT repeaters on 500 um buses cost
+leakage at every corner for little gain, since the wire dominates their
+paths. In top-v8 the repair takes RVT and LVT only (``ASAP7_USE_VT = RVT
+LVT``), and SLVT cells come only from the swap after routing, whose LEF and
+layout are now named in the routing settings.
+
+=====================================  ================  ================
+figure (flow)                          top-v7            top-v8
+=====================================  ================  ================
+flavours in repair                     RVT, LVT, SLVT    RVT, LVT
+setup WNS at SS, global route          -221.7 ps         -93.1 ps
+swap: endpoints within 60 ps           170               204
+swap: cells swapped, taken back        848, 71           2,022, 94
+setup WNS at SS, OpenROAD extraction   +25.1 ps          +31.8 ps
+hold WNS at FF, OpenROAD extraction    +6.9 ps           +5.2 ps
+own placed instances, without taps     48,397            48,023
+SLVT cells of the top                  17,153 (35.4%)    1,975 (4.1%)
+=====================================  ================  ================
+
+Both were built by ``make l1d_top_gds l1d_top_bumps l1d_top_routed_timing``
+on the bank of aabe9c0. Top-v8 gave the same DEF at 6 and 8 threads. The
+global-route figures are before the routed repair. Why top-v8 reads better
+there than top-v7 was not analysed.
+
 Instances of the top
 --------------------
 
-``scripts/instance_kinds.py`` on the final DEF of top-v7:
+``scripts/instance_kinds.py`` on the final DEF of top-v8:
 
 ====================  ========  =========
 kind                  cells     um2
 ====================  ========  =========
-registers             6,386     2,330.0
-logic                 18,658    1,755.9
-repeaters             18,222    1,813.4
-port buffers          1,169     87.5
-hold buffers          3,584     296.5
-clock buffers         373       82.0
+registers             6,386     2,329.4
+logic                 18,517    1,753.9
+repeaters             17,675    2,002.7
+port buffers          1,168     89.9
+hold buffers          3,595     300.6
+clock buffers         677       92.9
 clock gates           4         1.0
 scan lockup           1         0.2
-placed, without taps  48,397    6,366.5
+placed, without taps  48,023    6,570.6
 taps                  13,966    407.2
 ====================  ========  =========
 

@@ -15,9 +15,9 @@ export L1D_TOP_FLOW_SDC = $(abspath constraints/l1d_top/flow.sdc)
 
 # Libraries
 export CORNER = WC
-# Repair may use SLVT cells on the paths across the die, which the buses' wire delay leaves short at SS. Flops and
-# clock buffers stay RVT, the first flavour named.
-export ASAP7_USE_VT = RVT LVT SLVT
+# Repair takes RVT and LVT cells. SLVT cells come only from the swap after routing, because the routed repair put
+# them on 13,823 repeaters, over a third of the top's own cells. Flops and clock buffers stay RVT, the first named.
+export ASAP7_USE_VT = RVT LVT
 export L1D_BANK_LEF = $(L1D_BANK_VIEWS)/l1d_bank.lef
 export ADDITIONAL_LEFS = $(L1D_BANK_LEF)
 export ADDITIONAL_LIBS = $(L1D_BANK_VIEWS)/l1d_bank_ss.lib
