@@ -4,8 +4,8 @@ include tools/l1d_top.mk
 
 # Build folder, which a trial can move, as in L1D_TOP_BUILD=build/l1d_top_trial
 L1D_TOP_BUILD ?= build/l1d_top
-# Threads as pinned on make's command line (NUM_CORES=N), else 4
-L1D_TOP_THREADS := $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),4)
+# Threads as pinned on make's command line (NUM_CORES=N), else 8, at which every recorded top was built
+L1D_TOP_THREADS := $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),8)
 PYTHON ?= python3
 L1D_BANK_VIEWS ?= build/l1d_bank/abstract
 L1D_BANK_LEF = $(L1D_BANK_VIEWS)/l1d_bank.lef
