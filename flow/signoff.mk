@@ -264,3 +264,31 @@ signoff:
 signoff_record:
 	$(SIGNOFF_MAKE) signoff_bank SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS=--record
 	$(SIGNOFF_MAKE) signoff_top SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SIGNOFF_FLAGS=--record
+
+# DRC windows drawn by the whole runs and by further draws (signoff run ... --only drc --seed N --out FOLDER),
+# tallied over the grid of 10 um windows of each die
+DRC_BANK_RUNS ?= $(SIGNOFF_BANK_OUT) $(sort $(wildcard build/drc_bank_seed*))
+DRC_TOP_RUNS ?= $(SIGNOFF_TOP_OUT) $(sort $(wildcard build/drc_top_seed*))
+DRC_WINDOWS_OUT ?= build/drc_windows
+
+.PHONY: drc_windows drc_windows_bad
+
+drc_windows:
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(PYTHON_EXE) scripts/drc_windows.py --missing $(DRC_BANK_RUNS) > $(DRC_WINDOWS_OUT)/bank.txt; \
+		status=$$?; cat $(DRC_WINDOWS_OUT)/bank.txt; exit $$status
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_TOP_RUNS) > $(DRC_WINDOWS_OUT)/top.txt; \
+		status=$$?; cat $(DRC_WINDOWS_OUT)/top.txt; exit $$status
+
+# Bad cases, each of which must stop the tally with the message that expected_failures gives
+drc_windows_bad:
+	@rm -rf $(DRC_WINDOWS_OUT)/bad
+	@$(PYTHON_EXE) $(FLAT_CASES)/drc_windows_bad/make_cases.py $(DRC_WINDOWS_OUT)/bad
+	@while read -r name message; do \
+		result=$(DRC_WINDOWS_OUT)/bad/$$name.txt; \
+		if $(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_OUT)/bad/$$name > $$result 2>&1; then \
+			cat $$result; echo "drc windows: the bad case $$name passed"; exit 1; fi; \
+		grep -qF "$$message" $$result || { cat $$result; \
+			echo "drc windows: $$name did not fail with '$$message'"; exit 1; }; \
+		echo "drc windows: $$name failed ($$message), as it must"; \
+	done < $(FLAT_CASES)/drc_windows_bad/expected_failures
