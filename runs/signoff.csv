@@ -7,18 +7,18 @@ l1d_bank,bench_load_replays_per_cycle,0
 l1d_bank,bench_miss_stream_beats_per_cycle,0.577
 l1d_bank,bench_workload_end_ns,6650.9
 l1d_bank,bench_workload_start_ns,3038.2
-l1d_bank,cell_area_um2,3340.56
-l1d_bank,core_area_um2,12468.1
-l1d_bank,die_area_um2,12956.1
+l1d_bank,cell_area_um2,3310.51
+l1d_bank,core_area_um2,12725.2
+l1d_bank,die_area_um2,13217.9
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,8
-l1d_bank,hold_slack_ns,0.01246
+l1d_bank,hold_slack_ns,0.013579
 l1d_bank,period_ns,1.176
-l1d_bank,power_mw,37.782
-l1d_bank,setup_slack_ns,0.105145
-l1d_bank,synth_cells,15443
+l1d_bank,power_mw,37.6456
+l1d_bank,setup_slack_ns,0.119139
+l1d_bank,synth_cells,15428
 l1d_bank,timed_endpoints,34262
-l1d_bank,wire_length_um,210677
+l1d_bank,wire_length_um,209707
 l1d_top,bench_accesses_per_cycle,3
 l1d_top,bench_cycles,5662
 l1d_top,bench_fill_beats_per_cycle,1
@@ -27,16 +27,16 @@ l1d_top,bench_load_replays_per_cycle,0
 l1d_top,bench_miss_stream_beats_per_cycle,0.577
 l1d_top,bench_workload_end_ns,6650.9
 l1d_top,bench_workload_start_ns,3038.2
-l1d_top,cell_area_um2,6832.64
-l1d_top,core_area_um2,191508
-l1d_top,die_area_um2,193514
-l1d_top,excepted_endpoints,13122
+l1d_top,cell_area_um2,6570.65
+l1d_top,core_area_um2,194165
+l1d_top,die_area_um2,196181
+l1d_top,excepted_endpoints,13126
 l1d_top,exceptions,13
-l1d_top,hold_slack_ns,0.007755
+l1d_top,hold_slack_ns,0.005319
 l1d_top,max_delays_ns,31.176
 l1d_top,period_ns,1.176
-l1d_top,power_mw,322.892
-l1d_top,setup_slack_ns,0.019012
-l1d_top,synth_cells,24701
+l1d_top,power_mw,321.712
+l1d_top,setup_slack_ns,0.032072
+l1d_top,synth_cells,24954
 l1d_top,timed_endpoints,52767
-l1d_top,wire_length_um,1.65759e+06
+l1d_top,wire_length_um,1.64612e+06
