@@ -279,3 +279,23 @@ case                       contents
                            over the bad bank
 ``targets_bad_missing``    a sign-off folder with no layout
 =========================  ===================================================
+
+DRC windows
+-----------
+
+The sign-off DRC of ASAP7 checks a sample of each die's 10 um windows, and
+``--seed N`` draws another sample. Draw more of the bank with::
+
+    signoff run signoff/l1d_bank.toml --only drc --seed N -j 3 --out build/drc_bank_seedN
+
+``make drc_windows`` tallies the windows that the whole runs and the folders
+``build/drc_bank_seed*`` and ``build/drc_top_seed*`` drew, with each run's
+DRC verdict, and lists the bank's windows that none drew. It places each
+window from the box around its vias, since the clipped layout keeps every
+shape that touches the window whole. ``make drc_windows_probe
+DRC_PROBE_SEEDS="..."`` starts a DRC run of the bank for each seed, stops it
+once its windows are clipped, and lists the windows that the seed would
+draw, so that you can choose draws that cover the die. ``make
+drc_windows_bad`` runs the tally on five bad cases, written by
+``tests/cases/drc_windows_bad/make_cases.py``, and passes only if each stops
+it with the message that ``expected_failures`` gives.

@@ -292,3 +292,24 @@ drc_windows_bad:
 			echo "drc windows: $$name did not fail with '$$message'"; exit 1; }; \
 		echo "drc windows: $$name failed ($$message), as it must"; \
 	done < $(FLAT_CASES)/drc_windows_bad/expected_failures
+
+# Windows that each seed would draw on the bank, read from the clipped windows of a drc run stopped before its deck
+# runs, so that draws can be chosen to cover the die
+DRC_PROBE_SEEDS ?= 2 3 4 5
+DRC_PROBE_OUT ?= build/drc_probe
+
+.PHONY: drc_windows_probe
+
+drc_windows_probe:
+	@mkdir -p $(DRC_PROBE_OUT)
+	@for seed in $(DRC_PROBE_SEEDS); do \
+		out=$(DRC_PROBE_OUT)/seed$$seed; rm -rf $$out; \
+		signoff run signoff/l1d_bank.toml --only drc --seed $$seed -j 1 --out $$out > $$out.log 2>&1 & run=$$!; \
+		waited=0; \
+		until [ -f $$out/report.json ] || [ $$(ls $$out/drc/window*.log.cmd 2>/dev/null | wc -l) -gt 0 ]; do \
+			sleep 5; waited=$$((waited + 5)); \
+			if [ $$waited -ge 900 ]; then echo "drc probe: seed $$seed clipped no window in 900 s"; break; fi; \
+		done; \
+		pkill -f -- "--out $$out\b"; kill $$run 2>/dev/null; wait $$run 2>/dev/null; \
+		$(PYTHON_EXE) scripts/drc_windows.py --list $$out || exit 1; \
+	done

@@ -14,9 +14,9 @@ import klayout.db as kdb
 WINDOW_UM = 10.0
 BOUNDARY = (235, 0)
 
-# Wires and vias from V1 up reach about 0.6 um past the window that they were clipped to, while cells crossing its
-# edge are kept whole and reach further. The tightest box over these layers therefore lies on the window.
-WIRING_LAYERS = {21} | set(range(25, 100, 5))
+# The clipped window keeps every shape that touches it whole, so wires and cells reach far past it, but vias only by
+# their own size. The box around the vias from V1 to V9 therefore lies on the window.
+VIA_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85, 95}
 
 
 class WindowError(Exception):
@@ -34,9 +34,9 @@ def window_of(path):
         raise WindowError(f"{path}: {len(tops)} top cells")
     top = tops[0]
 
-    # Read the die from the boundary layer
+    # Read the die from the boundary layer, and the window from the vias
     die = None
-    left, bottom, right, top_edge = -math.inf, -math.inf, math.inf, math.inf
+    vias = kdb.DBox()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         region = kdb.Region(top.begin_shapes_rec(index))
@@ -45,13 +45,13 @@ def window_of(path):
         box = region.bbox().to_dtype(layout.dbu)
         if (info.layer, info.datatype) == BOUNDARY:
             die = box
-        elif info.layer in WIRING_LAYERS:
-            left, bottom = max(left, box.left), max(bottom, box.bottom)
-            right, top_edge = min(right, box.right), min(top_edge, box.top)
+        elif info.datatype == 0 and info.layer in VIA_LAYERS:
+            vias += box
     if die is None:
         raise WindowError(f"{path}: no die boundary on layer {BOUNDARY[0]}/{BOUNDARY[1]}")
-    if math.isinf(left) or not (left < right and bottom < top_edge):
+    if vias.empty():
         raise WindowError(f"{path}: no wiring that places the window")
+    left, right, bottom, top_edge = vias.left, vias.right, vias.bottom, vias.top
 
     # Map the window's centre onto the grid of windows over the die
     columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
@@ -79,6 +79,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that drew DRC windows")
     parser.add_argument("--missing", action="store_true", help="list the windows that no run drew")
+    parser.add_argument("--list", action="store_true",
+                        help="print each run's windows, without its verdict, for runs stopped after clipping")
     arguments = parser.parse_args()
 
     drawn = {}
@@ -89,7 +91,7 @@ def main():
                            key=lambda path: int(re.sub(r"\D", "", os.path.basename(path))))
             if not paths:
                 raise WindowError(f"{run}: no drc/window*.gds")
-            verdict = drc_verdict(run)
+            verdict = "not judged" if arguments.list else drc_verdict(run)
             windows = set()
             for path in paths:
                 window, size = window_of(path)
@@ -97,6 +99,8 @@ def main():
                     raise WindowError(f"{path}: grid {size} differs from {grid}")
                 grid = size
                 windows.add(window)
+            if arguments.list:
+                print(f"drc windows: {run}: " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
             new = windows - set(drawn)
             for window in windows:
                 drawn.setdefault(window, run)
