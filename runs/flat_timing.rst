@@ -331,6 +331,63 @@ The worst output setup path gained 53.7 ps and the worst input hold path
 path now agrees with the top's sign-off to 0.2 ps. With the top's reference,
 the port paths pay nothing for the banks' earlier clock.
 
+Final layouts of fd98d42
+------------------------
+
+Run ``flat-v8`` (``make flat_timing clock_report NUM_CORES=2``, 6 min 20 s
+for six timing and six clock sessions) read the whole runs ``signoff_bank``
+and ``signoff_top`` of commit ``fd98d42``: the bank of aabe9c0 and the top
+of run ``top-v8``. Every check passed::
+
+    func ss setup WNS 27.8 ps, TNS 0.0 ps, 100823 ends, 0 failing
+    func ss setup path 27.8 ps from u_east_hub.u_fill.out_beat_q[194]$_SDFF_PP0_/QN to u_bank4/u_fill_buffer.staged_data[194]$_DFF_P_/D
+    func ff hold WNS 5.2 ps, TNS 0.0 ps, 100823 ends, 0 failing
+    func ff hold path 5.2 ps from core_ld0_addr[38] to u_west_hub.u_load0.word_q[35]$_SDFF_PP0_/D
+    flat timing: every check passed
+
+=================  ===========  ===========  =============  ======================
+mode, corner       setup WNS    hold WNS     failing ends   slew, cap slack
+=================  ===========  ===========  =============  ======================
+func, SS           +27.8 ps     +19.7 ps     0 of 100,823   +26.0 ps, +8.9 fF
+func, FF           not judged   +5.2 ps      0 of 100,823   +28.1 ps, +8.9 fF
+shift, SS          +4,776.2 ps  +19.7 ps     0 of 100,820   +26.0 ps, +8.9 fF
+shift, FF          not judged   +5.2 ps      0 of 100,820   +28.1 ps, +8.9 fF
+mbist, SS          +27.8 ps     +19.7 ps     0 of 100,823   +26.0 ps, +8.9 fF
+mbist, FF          not judged   +5.2 ps      0 of 100,823   +28.1 ps, +8.9 fF
+=================  ===========  ===========  =============  ======================
+
+The port paths count from the top's own registers, whose mean arrival of
+``clk`` is 666.8 ps at SS and 387.1 ps at FF, with the reference pins
+``u_east_hub.u_fill.out_beat_q[141]`` (SS) and
+``u_west_hub.u_store_queue.gen_entry[2].word_q[13]`` (FF). The closest hold
+path is an input port path at FF, and the closest setup path runs from the
+east hub into ``u_bank4``.
+
+The clock report of the same run, in ps:
+
+=====  ======  =====  ===============  ======  =======  =======  =======  =======
+level  corner  clock  sinks            pins    min      max      mean     skew
+=====  ======  =====  ===============  ======  =======  =======  =======  =======
+bank   SS      clk    registers         5,026   185.7    213.5    198.0     27.8
+bank   FF      clk    registers         5,026    98.7    118.1    108.8     19.4
+top    SS      clk    top registers     6,240   630.8    703.5    666.8     72.8
+top    SS      clk    bank clock pins       8   434.1    443.0    438.7      9.0
+top    FF      clk    top registers     6,240   359.8    411.4    387.1     51.6
+top    FF      clk    bank clock pins       8   257.0    272.0    264.6     15.0
+flat   SS      clk    bank registers   40,208   606.3    643.4    622.8     37.1
+flat   SS      clk    all registers    46,448   606.3    703.5    628.7     97.2
+flat   FF      clk    bank registers   40,208   349.9    384.4    367.6     34.5
+flat   FF      clk    all registers    46,448   349.9    411.4    370.2     61.5
+=====  ======  =====  ===============  ======  =======  =======  =======  =======
+
+The banks' registers are clocked 44.0 ps (SS) and 19.5 ps (FF) before the
+top's on average, less than the 55.2 and 31.2 ps of top-v7, while the spread
+of the top's own registers grew from 43.1 to 72.8 ps at SS. Both trees are
+the tree builder's with the same settings, and the cause of the difference
+was not analysed. Sign-off's clocks
+check, which holds the port registers to within 58.8 ps of their mean,
+passes in ``signoff_top``.
+
 Bad inputs
 ----------
 

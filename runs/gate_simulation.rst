@@ -296,3 +296,53 @@ during a run, which the RTL testbench's ``mbist_one``, ``mbist_all`` and
 runs without a fault do not show that every macro takes part. No 32-word
 macro is run alone. No timing is simulated, so MBIST at the core clock rests
 on the timing runs of the ``mbist`` mode.
+
+Final netlists
+--------------
+
+Run ``gate-final`` (``make gate_scan_bank gate_scan_top gate_reset_top
+gate_mbist_one gate_mbist_all``, 69 s in all) ran the scan, reset and MBIST
+targets on the layouts of commit ``fd98d42``: the bank of aabe9c0 rebuilt
+byte for byte, and the top of run ``top-v8``. The scan and reset runs read the
+flow's ``6_final.v`` of each level (top sha256 ``12cfcc4bb5b4``), and the
+MBIST runs the ``final.v`` of the whole sign-off runs ``signoff_bank``
+(``04402c13be21``) and ``signoff_top`` (``870f85dadbaa``).
+
+=======================  ==================================================  =======
+run                      result                                              verdict
+=======================  ==================================================  =======
+bank scan shift          4 chains of 1,256 and 1,257, 5,026 scan flops       pass
+top scan shift           36 chains, 46,511 scan flops, 32 bank chains of     pass
+                         1,256 and 1,257, chains 32 to 34 of 1,576 and
+                         chain 35 of 1,575, at least 3,200 bits each
+four-state reset         no control output unknown, link up 261 cycles       pass
+                         after release, 424 cycles checked
+MBIST, macro 32          pass without a fault, fault at macro 32 address 91  pass
+MBIST, all 80 macros     pass without a fault, fault at macro 65 address 19  pass
+=======================  ==================================================  =======
+
+The fault run on all 80 macros printed::
+
+    mbist: start on all 80 macros, expecting a fault at macro 65 address 19
+    mbist: running 578 cycles after the start, core ports ready 000, link 1
+    mbist: MBIST_STAT after the run: running 0 done 1 refused 0 fail 1 macro 65 address 19, read 3469 cycles after the start
+    mbist: l2_link_up fell 2588 cycles after the start and stayed low for 256 cycles
+    mbist: result fault at macro 65 address 19, as expected
+    mbist: PASS
+
+and the run without a fault on macro 32::
+
+    mbist: start on macro 32 (bank 3, macro 2 of the bank), expecting a pass
+    mbist: MBIST_STAT after the run: running 0 done 1 refused 0 fail 0 macro 0 address 0, read 3469 cycles after the start
+    mbist: result pass, as expected
+    mbist: PASS
+
+The cycle counts equal those of ``gate-mbist``. The bad cases
+(``gate_scan_bank_bad``, ``gate_scan_top_bad``, ``gate_reset_top_bad`` and
+``gate_mbist_one_bad``, 50 s) then ran on the same netlists, and each failed
+as it must::
+
+    gate_scan_bank_bad: chain 2 failed, as it must
+    gate_scan_top_bad: chain 35 failed, as it must
+    gate_reset_top_bad: l2_link_up stayed unknown, as it must
+    gate_mbist_one_bad: the fault at macro 32 address 91 failed the run, as it must
