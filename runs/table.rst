@@ -45,11 +45,22 @@ top-grid     M8 and M9 every 6.25 um, split bank pins (sign-off)       -8.8     
 top-eco      same, SLVT swap on the failed path (sign-off)             +19.0     0         +7.8   9 edges   0    not kept
 top-pass     top-eco streamed with the SLVT LEF, whole run: PASS       +19.0     0         +7.8   9 edges   0    not kept
 bank-extra   same bank, bank-alone testbench added (44f2d22): PASS     +105.1    0         +12.5  0         0    6,893
+bank-tall    bank 121.2 x 109.1 um, 80 ps input hold budget (6dff8d4)    +81.9     0         +13.6  not kept  0    not kept
+top-v2       top 617.3 x 317.8 um on bank-tall, routed (flow)          -58.8     -6,583.7  +10.1  not kept  0    not kept
+bank-v3      760 ps output budget (aabe9c0), routed (flow)             +110.2    0         +13.5  86 edges  0    6,864
+bank-v3-so   same, whole run: failed sdc only (signoff_bank_v3)        +119.1    0         +13.6  86 edges  0    6,864
+top-v3       top on bank-v3, routed (flow)                             +15.7     0         +10.3  not kept  0    not kept
+top-v7       SLVT in repair, swap within 60 ps (OpenROAD extraction)   +25.1     0         +6.9   not kept  0    6,774
+top-v7-so    same, whole run: failed power, ir, levels (no bank run)   +25.7     0         +6.9   not kept  0    6,774
+bank-final   bank-v3 rebuilt (fd98d42), whole run: PASS                +119.1    0         +13.6  86 edges  0    6,864
+top-v8       RVT and LVT repair, SLVT only in the swap (fd98d42)       +31.8     0         +5.2   40 edges  0    6,978
+top-final    top-v8, whole run with --record (fd98d42): PASS          +32.1     0         +5.3   40 edges  0    6,978
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 The README names the last sign-off runs by their output folders:
-``bank-again`` is ``signoff_bank``, ``top-grid`` is ``signoff_top_grid``,
-``top-pass`` is ``signoff_top`` and ``bank-extra`` is ``signoff_bank_extra``.
+``bank-final`` is ``signoff_bank`` and ``top-final`` is ``signoff_top``, both
+on commit ``fd98d42`` with ``runs/signoff.csv`` written by them in
+``ff3af05``. Earlier rows name older runs of the same folders.
 
 Records: ``l1d_bank_synthesis.rst`` (cell counts, clock gating and staging
 depth), ``l1d_bank_placement.rst`` (outline, utilization and timing at
@@ -57,10 +68,15 @@ placement), ``l1d_bank_ci_path.rst`` (times of the bank's CI steps) and
 ``l1d_top_placement.rst`` (the top's outline, regions, chains and timing at
 placement, with the global route check of each run), ``l1d_bank_routing.rst``
 and ``l1d_top_routing.rst`` (trees, routing, GDS and the runs that closed
-them), ``gate_simulation.rst`` (scan shift, four-state reset and MBIST from the TAP) and
-``flat_timing.rst`` and ``l1d_top_ir.rst`` (the top's IR drop and its grid). Each names the runs of
-its rows. The top's rows time the top with the bank's SS abstract, hold at SS,
-and their area is the top's own cells without the banks.
+them), ``l1d_bank_outline.rst`` (the bank sized for its routed content),
+``l1d_top_closure.rst`` (the top on that bank, the SLVT swap and the top's
+instances by kind), ``l1d_top_correlation.rst`` (the flow's slack against
+sign-off's), ``gate_simulation.rst`` (scan shift, four-state reset and MBIST
+from the TAP), ``flat_timing.rst``, ``l1d_top_ir.rst`` (the top's IR drop
+and its grid) and ``drc_windows.rst`` (the DRC windows drawn). Each names
+the runs of its rows. The top's placed rows time the top with the bank's SS
+abstract, and the routed rows hold at FF. Their area is the top's own cells
+and taps, without the banks.
 
 ``signoff.csv`` is written by the sign-off command itself (``signoff run
 ... --record``) from a whole run of each level, and is not edited by hand.
