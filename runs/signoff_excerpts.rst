@@ -334,3 +334,52 @@ Its mutant check caught 27 of 30 over all modules and 17 of 20 in control
 logic (26 and 15 before), and its coverage is 99.0% of lines and 98.4% of
 branches.
 
+
+Final layouts
+-------------
+
+The bank was sized for its routed content and the top rebuilt on it
+(``runs/l1d_bank_outline.rst``, ``runs/l1d_top_closure.rst``). On commit
+``fd98d42`` the bank of aabe9c0, rebuilt byte for byte, was judged whole
+(``signoff run signoff/l1d_bank.toml -j 3 --out build/signoff_bank``, 69
+minutes, run ``bank-final``), and its figures agreed with the record that its
+own earlier run had written::
+
+    PASS  lvs          7 of 7 items passed, 158 s
+    PASS  power        3 of 3 items passed, 1930 s
+    PASS  coverage     3 of 3 items passed, 2010 s
+    PASS  ir           2 of 2 items passed, 2029 s
+    PASS  slack        54 of 54 items passed, 2234 s
+    PASS  drc          3 of 3 items passed, 3613 s
+    PASS  clocks       15 of 15 items passed, 3990 s
+    PASS  mutants      2 of 2 items passed, 4139 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS l1d_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top of run ``top-v8`` was then judged whole with that run as its level
+below, and the run wrote the top's rows of ``runs/signoff.csv`` (``signoff
+run signoff/l1d_top.toml -j 12 --record --out build/signoff_top``, 84
+minutes, run ``top-final``, the record committed in ``ff3af05``)::
+
+    PASS  coverage     3 of 3 items passed, 248 s
+    PASS  slack        72 of 72 items passed, 802 s
+    PASS  power        5 of 5 items passed, 1135 s
+    PASS  mutants      2 of 2 items passed, 1236 s
+    PASS  lvs          7 of 7 items passed, 1807 s
+    PASS  clocks       33 of 33 items passed, 1968 s
+    PASS  ir           2 of 2 items passed, 2090 s
+    PASS  drc          3 of 3 items passed, 4751 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l1d_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Selected figures of the top's run: power 321.7 mW at TT (301.2 mW in the
+eight banks), setup +32.1 ps at SS (``u_east_hub.u_fill.out_beat_q[194]`` to
+``u_bank4/fill_data[194]``), hold +5.3 ps at FF (``core_ld0_addr[38]`` to
+``u_west_hub.u_load0.word_q[35]``), IR drop 0.61% on VDD and 0.60% on VSS,
+the ``clk`` port registers within 36.7 ps of their mean at SS against 58.8,
+397 of the 1,984 DRC windows checked with no marker beyond the stock rules,
+mutants 28 of 30 and 18 of 20, and coverage 98.7% of lines and 96.7% of
+branches. The goals passed: die 196,181 um2 against at most 200,000 for the
+top, and 13,218 um2 against 13,400 for the bank.
