@@ -712,9 +712,33 @@ control logic (20)          18 (2 proved     both ``pr_hold`` terms (92, 108)
 ==========================  ===============  ==================================
 
 Survivor 15 is new in this draw and comes from the top's edit at 19:45
-(bit 0 of the reset value of a request grant pipeline stage inverted). It
-has not been looked at yet. The spare address bit (2) and the replacement
-update (102) are caught by ``races``.
+(bit 0 of the reset value of a request grant pipeline stage inverted). The
+spare address bit (2) and the replacement update (102) are caught by
+``races``.
+
+The top's whole runs on the final layouts (``top-final`` and the release
+run) draw the same 30 mutants and leave 5, 15, 92 and 107 alive, where 107
+is the ``fb_slot_sets`` compare of ``u_bank2.u_pipeline.pr_hold`` (108 in
+the table above). The argument for 15, which was not written before, rests
+on the RTL of ``l1d_top`` and ``l1d_bank_miss`` and was not run as a proof:
+
+- The mutant resets bit 0 of ``gen_column[2].u_miss_grant_column`` to 1, so
+  ``miss_ready[2]`` is high in the cycles after an edge at which
+  ``core_rst_n`` is low, and takes the hub's grant at the first edge after
+  ``core_rst_n`` rises, as without the mutant.
+- At the edge that first sees ``core_rst_n`` low, ``u_bank_reset`` takes
+  bank 2's reset low as well. In the one cycle after it, bank 2's miss port
+  may still hold a request, which then meets ``miss_ready[2]`` high. The
+  east hub takes a request only where its own grant register is set
+  (``taken_now = grant_q & miss_valid`` in ``l1d_east_request_arbiter``),
+  and that register was reset at the same edge, so the hub takes nothing.
+  At the next edge the bank's spare entry, ``miss_valid`` and upgrade
+  request are reset, so the request that the bank counted as sent is gone
+  in both designs. In the later cycles of the reset ``miss_valid[2]`` is
+  low and the ready is not read.
+- So no transfer is made that survives the reset, and the ports of the top
+  are the same with and without the mutant. A test cannot catch it, and none
+  was added.
 
 The sign-off coverage check (``build/tb2_coverage``, run before the store pairs
 were added to ``load_near_queued_store``) gives 98.7% of lines (1,460 of
