@@ -53,7 +53,7 @@ define views_session
 		tail -20 $(VIEWS_LOGS)/$(strip $(3)).log; exit 1; }
 	@test -s $@.new || { echo "views: $(strip $(2)) wrote nothing, log in $(VIEWS_LOGS)/$(strip $(3)).log"; exit 1; }
 	mv $@.new $@
-	@printf '%s\t%s\n' '$(strip $(4))' '$(strip $(5))' > $(VIEWS_NOTES)/$(@F)
+	@printf '%s\t%s\n' '$(subst ','\'',$(strip $(4)))' '$(strip $(5))' > $(VIEWS_NOTES)/$(@F)
 endef
 
 .PHONY: views views_bank views_top views_bad
