@@ -447,9 +447,10 @@ What was not checked
 --------------------
 
 * DRC. The sign-off deck checks a sample of each die's 10 um windows. On
-  the final layouts it ran on 397 of the top's 1,984 windows and, over two
-  draws, on 58 of the bank's 143 (``runs/drc_windows.rst``). Windows that
-  were not drawn are not checked. Markers in rules that the kit's stock
+  the final layouts it ran on 397 of the top's 1,984 windows and, over
+  fifteen draws, on 107 of the bank's 143 (``runs/drc_windows.rst``). Windows
+  that were not drawn, most of them in the bank's two edge columns on each
+  side, are not checked. Markers in rules that the kit's stock
   blocks break as well are not judged.
 * LVS. ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the banks are traced to

@@ -56,7 +56,9 @@ checks read the bank's report (``build/signoff_bank/report.json``, named in
 the top's ``[[macro]]`` entry), and a run empties its folder when it starts.
 ``SIGNOFF_BANK_JOBS`` (6) and ``SIGNOFF_TOP_JOBS`` (13) set the cores of the
 two whole runs, and ``SIGNOFF_STEPS`` lists the steps that follow the bank's.
-The whole of ``make signoff`` takes about two and a half hours.
+From a clean checkout with ``SIGNOFF_BANK_JOBS=7 SIGNOFF_TOP_JOBS=11``, the
+whole of ``make signoff`` took 127 minutes (run ``release-b`` in
+``runs/release.rst``), most of it in the top's DRC.
 
 When ``signoff/pending`` lists nothing, both whole runs apply the release
 bars (``--release``). Their ``record`` check then compares each run's main

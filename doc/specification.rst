@@ -840,5 +840,6 @@ CI runs the lock, design and bench checks, the flow through global placement
 of the bank, the early check of each level, and an equivalence proof of the
 last netlist against the RTL. ``make signoff`` rebuilds every level from a
 clean checkout to GDS outside CI. Until one such run passes at every level,
-each miss is listed in ``signoff/pending`` with its figure. The tools that run
+each miss is listed in ``signoff/pending`` with its figure. The release run
+of version 1.0 is recorded in ``runs/release.rst``. The tools that run
 each step are listed in ``tools/README.rst``.

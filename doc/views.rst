@@ -17,7 +17,10 @@ whatever is missing or out of date. On layouts and sign-off runs that already
 existed, the target took 1 min 43 s with ``NUM_CORES=2`` (folder
 ``build/views_h3``, checkout ``6dff8d4``, on the bank layout in
 ``build/l1d_bank_727`` and the top layout of ``5dd7b0f`` in
-``build/l1d_top_5dd``). The folder then held 747 MB, most of it SPEF and GDS.
+``build/l1d_top_5dd``). The folder then held 747 MB, most of it SPEF and GDS. In the release run
+``release-b`` (``runs/release.rst``), the views were the last step of
+``make signoff`` on layouts and sign-off runs made in the same command. They
+took about a minute there, and the folder held 763 MB.
 
 ============  ===============================  ===============================  ======================
 view          file in ``build/views``          source                           made by

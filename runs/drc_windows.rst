@@ -14,56 +14,79 @@ windows, and a report without a DRC check or without a report at all.
 Draws on the bank
 -----------------
 
-All draws are on the routed bank of aabe9c0, rebuilt at commit ``fd98d42``,
-with ``signoff run signoff/l1d_bank.toml --only drc --seed N -j 3 --out
-build/drc_bank_seedN``.
+The draws below ran on the bank of the clean-checkout run of ``make
+signoff`` at commit ``08f3761`` (run ``release-a`` in ``runs/release.rst``),
+whose sign-off figures equal those of ``bank-final``. Its DEF, netlist and
+abstract equal those of the release run ``release-b`` byte for byte, and
+KLayout's layout comparison finds the two GDS files equal (the files differ
+only in the dates that the stream writes). Each was run as
+``signoff run signoff/l1d_bank.toml --only drc --seed N -j 4 --out
+build/drc_bank_seedN``, one at a time beside the top sign-off of that run and of ``release-b``.
 
-==================  =========  ============  ===========  =======  ===========
-run                 seed       windows       new          result   time
-==================  =========  ============  ===========  =======  ===========
-``signoff_bank``    default    36            36           pass     whole run
-``drc_bank_seed4``  4          36            22           pass     26 min
-``drc_bank_seed11`` 11         stopped       not counted  none     12 windows
-==================  =========  ============  ===========  =======  ===========
+==================  =========  ==========  ===========  =======  ==========
+run                 seed       windows     new          result   time
+==================  =========  ==========  ===========  =======  ==========
+``signoff_bank``    default    36          36           pass     whole run
+``drc_bank_seed14`` 14         36          22           pass     11 min
+``drc_bank_seed11`` 11         36          17           pass     12 min
+``drc_bank_seed12`` 12         36          11           pass     13 min
+``drc_bank_seed6``  6          36          5            pass     13 min
+``drc_bank_seed5``  5          36          3            pass     12 min
+``drc_bank_seed16`` 16         36          3            pass     12 min
+``drc_bank_seed2``  2          36          1            pass     11 min
+``drc_bank_seed7``  7          36          1            pass     10 min
+``drc_bank_seed17`` 17         36          3            pass     9 min
+``drc_bank_seed18`` 18         36          2            pass     10 min
+``drc_bank_seed19`` 19         36          0            pass     13 min
+``drc_bank_seed20`` 20         36          2            pass     15 min
+``drc_bank_seed21`` 21         36          0            pass     13 min
+``drc_bank_seed22`` 22         36          1            pass     12 min
+==================  =========  ==========  ===========  =======  ==========
 
-The draws passed, with no violation outside the rules that the kit's stock
-blocks break too (20,006 such markers in 11 rules in ``drc_bank_seed4``).
-Together they cover 58 of the bank's 143 windows. Seed 11 was stopped after
-12 of its windows to leave the cores to the top's whole run, and its windows
-are not counted.
+The windows and the new ones are those of ``make drc_windows`` on the
+``release-a`` folders, taken in the order of the table. The time is the
+check's own time in each report. Every draw passed, with no violation outside the rules
+that the kit's stock blocks break too (17,942 to 20,224 such markers in 10
+or 11 rules a draw). Together the fifteen runs cover 107 of the bank's 143
+windows, and the last five added five.
 
-Each draw took about 26 minutes on three cores, far more than the whole
-budget allows for the 20 or so random draws that it takes to reach every
-window. The samples were therefore read in advance with ``make
+An earlier draw with seed 4 on the bank of ``fd98d42`` also passed (26
+minutes on three cores, 22 windows beside the whole run's), and a draw with
+seed 11 on that bank was stopped after 12 windows. Their folders were not
+kept, so they are not counted above.
+
+Before the draws, the samples were read in advance with ``make
 drc_windows_probe DRC_PROBE_SEEDS="2 3 5 6 7 8 9 10 12 13 14 15 16"`` (run
 ``drc-probe``), which starts a DRC run for each seed, stops it as soon as its
 windows have been clipped, and lists the windows that the seed would check.
 With the default draw and seeds 4 and 11, the union of those 16 samples
-reaches 103 windows. After the default draw and seed 4, the best order adds
-14, 11, 7, 5, 3, 3, 1 and 1 new windows with seeds 14, 11, 12, 6, 5, 16, 2
-and 7, so eight more draws of about 26 minutes each would reach 103 windows
-and no more. Only 14 of the 44 windows in columns 0, 1, 11 and 12, along
-the bank's west and east edges, appear in any of the 16 samples, so random
-draws reach them rarely.
+reached 103 windows, and the seeds above were drawn in the order that adds
+the most new windows first. Only 14 of the 44 windows in columns 0, 1, 11
+and 12, along the bank's west and east edges, appear in any of the 16
+samples, so random draws reach them rarely, and the later seeds added none to
+three windows each.
 
 Windows not drawn
 -----------------
 
-``make drc_windows`` on ``signoff_bank`` and ``drc_bank_seed4`` lists the 85
-windows that no passing draw checked, by row from the south edge::
+``make drc_windows`` on the fifteen runs lists the 36 windows that no draw
+checked, by row from the south edge. Most lie in the two columns at each
+edge::
 
-    drc windows: 58 of 143 windows of 10 um drawn (13 columns, 11 rows)
-    drc windows: row 0 not drawn in columns 0 1 2 3 5 6 7 8 11 12
-    drc windows: row 1 not drawn in columns 0 1 4 7 8 9 10 11 12
-    drc windows: row 2 not drawn in columns 1 2 5 6 7 8 9 10 11 12
-    drc windows: row 3 not drawn in columns 0 1 3 5 6 8 9 10 11 12
-    drc windows: row 4 not drawn in columns 0 1 2 6 11 12
-    drc windows: row 5 not drawn in columns 0 1 8 10 11 12
-    drc windows: row 6 not drawn in columns 0 1 2 9 11 12
-    drc windows: row 7 not drawn in columns 0 1 3 5 10 11 12
-    drc windows: row 8 not drawn in columns 0 1 2 6 8 9 10 11 12
-    drc windows: row 9 not drawn in columns 0 1 2 8 10 11 12
-    drc windows: row 10 not drawn in columns 0 1 3 10 12
+    drc windows: 107 of 143 windows of 10 um drawn (13 columns, 11 rows)
+    drc windows: row 0 not drawn in columns 0 3 11 12
+    drc windows: row 1 not drawn in columns 1 2 8 9 12
+    drc windows: row 2 not drawn in columns 0 1 9 10
+    drc windows: row 3 not drawn in columns 0 1 6 10 11 12
+    drc windows: row 4 not drawn in columns 0 11
+    drc windows: row 5 not drawn in columns 0 1 12
+    drc windows: row 6 not drawn in columns 1 11 12
+    drc windows: row 7 not drawn in columns 0 11
+    drc windows: row 8 not drawn in columns 0 11 12
+    drc windows: row 9 not drawn in columns 0 1 12
+    drc windows: row 10 not drawn in columns 0
 
-The top was drawn only by its whole run (397 of its 1,984 windows). The
-windows not drawn at either level are not checked for DRC.
+The top was drawn only by its whole runs (397 of its 1,984 windows, the
+same sample in each). A further draw of the top takes about as long as its
+whole run's DRC (80 minutes on eleven cores), and none was run. The windows
+not drawn at either level are not checked for DRC.

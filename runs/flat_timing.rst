@@ -413,7 +413,7 @@ Slew, capacitance and fanout were reported but not judged before run
 ``flat-top-reference``. The fanout check has no limit to judge on these
 layouts, and only the bad case shows that it counts. Only the layout tool ran
 the flat timing script, so the branch of the narrowed register search that
-serves OpenROAD's own timer was not exercised. The ``make signoff`` target
-has not been run from a clean checkout as one command. Its steps were run one
-by one as named on this page and in the run records, and the clock report
-and the bad cases are not among its steps.
+serves OpenROAD's own timer was not exercised. The bad cases are not among
+the steps of ``make signoff``. Flat timing and the clock report are, and the
+release run ``release-b`` (``runs/release.rst``) gave the figures of run
+``flat-v8`` again from a clean checkout.

@@ -383,3 +383,13 @@ the ``clk`` port registers within 36.7 ps of their mean at SS against 58.8,
 mutants 28 of 30 and 18 of 20, and coverage 98.7% of lines and 96.7% of
 branches. The goals passed: die 196,181 um2 against at most 200,000 for the
 top, and 13,218 um2 against 13,400 for the bank.
+
+Release run
+-----------
+
+The clean-checkout run of ``make signoff`` that signed off version 1.0
+(``release-b``, commit ``d15488a``) is quoted in ``runs/release.rst``. Both
+whole runs ended in SIGNOFF PASS with ``--release``, with every figure as
+above except the bank's mutants and coverage, which a release run counts on
+the design's testbench alone (26 of 30 and 16 of 20 mutants, 98.6% of lines
+and 98.1% of branches).

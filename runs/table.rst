@@ -55,9 +55,13 @@ top-v7-so    same, whole run: failed power, ir, levels (no bank run)   +25.7    
 bank-final   bank-v3 rebuilt (fd98d42), whole run: PASS                +119.1    0         +13.6  86 edges  0    6,864
 top-v8       RVT and LVT repair, SLVT only in the swap (fd98d42)       +31.8     0         +5.2   40 edges  0    6,978
 top-final    top-v8, whole run with --record (fd98d42): PASS          +32.1     0         +5.3   40 edges  0    6,978
+release-a    make signoff in a clean clone of 08f3761: all but views   +32.1     0         +5.3   40 edges  0    6,978
+release-b    make signoff in a clean clone of d15488a: every step      +32.1     0         +5.3   40 edges  0    6,978
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
-The README names the last sign-off runs by their output folders:
+``release-a`` and ``release-b`` are the clean-checkout runs of ``make
+signoff`` in ``release.rst``, with the top's sign-off slack. ``release-b``
+signed off version 1.0. The README names the last sign-off runs by their output folders:
 ``bank-final`` is ``signoff_bank`` and ``top-final`` is ``signoff_top``, both
 on commit ``fd98d42`` with ``runs/signoff.csv`` written by them in
 ``ff3af05``. Earlier rows name older runs of the same folders.
@@ -73,7 +77,8 @@ them), ``l1d_bank_outline.rst`` (the bank sized for its routed content),
 instances by kind), ``l1d_top_correlation.rst`` (the flow's slack against
 sign-off's), ``gate_simulation.rst`` (scan shift, four-state reset and MBIST
 from the TAP), ``flat_timing.rst``, ``l1d_top_ir.rst`` (the top's IR drop
-and its grid) and ``drc_windows.rst`` (the DRC windows drawn). Each names
+and its grid), ``drc_windows.rst`` (the DRC windows drawn) and ``release.rst`` (the
+clean-checkout runs of ``make signoff``). Each names
 the runs of its rows. The top's placed rows time the top with the bank's SS
 abstract, and the routed rows hold at FF. Their area is the top's own cells
 and taps, without the banks.

@@ -14,52 +14,54 @@ either side of the spine (layout of commit `fd98d42`, run `top-v8`).*
 
 ## Status
 
-Both levels are signed off by the sign-off command at full size (eight bank
-instances, 80 SRAM macros) on the final layouts: the bank's whole run
-(`signoff_bank`) and the top's whole run (`signoff_top`, which reads that
-bank run as its level below) both end in SIGNOFF PASS on commit `fd98d42`,
-with every goal met. Flat timing of the top with its eight banks, the
-project's target checks and the gate-level simulations of the final netlists
-pass on the same layouts. `signoff/pending` lists nothing.
+Version 1.0 is signed off. One run of `make signoff` from a clean checkout
+of commit `d15488a` into an empty build folder (run `release-b`, 127
+minutes) rebuilt both levels from the RTL and passed every step: the bank's
+whole run and the top's whole run (which reads that bank run as its level
+below) both end in SIGNOFF PASS with `--release` and every goal met, and
+flat timing of the top with its eight banks, the clock report, the target
+checks, the gate-level simulations of the final netlists and the hand-off
+views pass on the same layouts. `signoff/pending` lists nothing.
 
 ## Targets and results
 
-Each figure names the run that made it and that run's commit. The run
-records are in `runs/` (`runs/table.rst` lists them), and excerpts of the
-sign-off reports in `runs/signoff_excerpts.rst`. `bank-final` is the whole
-run `signoff_bank` and `top-final` the whole run `signoff_top`, both on
-commit `fd98d42`, which wrote the figures of `runs/signoff.csv`
-(committed in `ff3af05`).
+Every figure comes from the release run `release-b` on commit `d15488a`,
+and the last column names its step. The figures equal those of the earlier
+runs on the same layouts at commit `fd98d42` (`bank-final`, `top-final`,
+`flat-v8` and `gate-final`), whose whole runs wrote `runs/signoff.csv`.
+The run records are in `runs/` (`runs/table.rst` lists them, and
+`runs/release.rst` gives the release run), and excerpts of the sign-off
+reports in `runs/signoff_excerpts.rst`.
 
-| target | required | measured | run, commit |
+| target | required | measured | step of `release-b` |
 |---|---|---|---|
-| accesses per cycle, peak workload | 3.0 | 3.000 | bench `test=workload` in `bank-final`, `fd98d42` |
-| fill beats per cycle, 8 banks | 1.0 | 1.000 | bench `test=fill_burst` in `bank-final`, `fd98d42` |
-| load hit latency | at most 7 cycles | 6 | bench `test=workload` in `bank-final`, `fd98d42` |
-| sustained miss stream, clean and dirty victims | recorded | 0.577 beats per cycle | bench `test=miss_stream` in `bank-final`, `fd98d42` |
-| bank setup and hold, every mode and corner | met at 1.176 ns | setup +119.1 ps at SS, hold +13.6 ps at FF | `bank-final`, `fd98d42` |
-| top setup and hold, every mode and corner | met at 1.176 ns | setup +32.1 ps at SS, hold +5.3 ps at FF | `top-final`, `fd98d42` |
-| flat timing, both levels, ports included | met | setup +27.8 ps at SS, hold +5.2 ps at FF, every mode; slew +26.0 ps, capacitance +8.9 fF | `flat-v8`, `fd98d42` |
-| bank IR drop | at most 0.8% | 0.50% VDD, 0.55% VSS | `bank-final`, `fd98d42` |
-| top IR drop, from the bumps | at most 1.6% | 0.61% VDD, 0.60% VSS | `top-final`, `fd98d42` |
-| IR drop of both levels together | at most 2.4% | 1.11% VDD, 1.15% VSS | `signoff_targets` on `bank-final` and `top-final`, `fd98d42` |
-| power at the workload, TT | recorded | 321.7 mW (301.2 mW in the eight banks, 37.6 mW a bank alone) | `top-final`, `bank-final`, `fd98d42` |
-| DRC, LVS, router violations | clean | clean at both levels; DRC draws 58 of the bank's 143 windows and 397 of the top's 1,984 | `bank-final`, `drc_bank_seed4`, `top-final`, `fd98d42` |
-| bank outline (goal) | at most 13,400 um2 | 13,218 um2 (121.2 x 109.1 um) | `bank-final`, `fd98d42` |
-| top outline (goal) | at most 200,000 um2 | 196,181 um2 (617.3 x 317.8 um) | `top-final`, `fd98d42` |
-| partition utilization, routed | 54 +/- 0.5% | 53.94% | `signoff_targets`, `fd98d42` |
-| top aspect ratio | about 2:1 | 1.94:1 | `signoff_targets`, `fd98d42` |
-| channels between partitions, spine | at most 12 um | 10.15 um, spine 11.88 um | `signoff_targets`, `fd98d42` |
-| placed instances, without fill and taps | about 208,000 in all (bank about 19,100, top about 45,600, each within 10%) | 198,535 in all; bank 18,814, top 48,023 | `signoff_targets`, `fd98d42` |
-| SLVT share | at most 25% | top 4.11% (1,975 of 48,023), both levels 0.99% | `signoff_targets`, `fd98d42` |
-| clock at the top's registers | ports within the limit of the mean | mean 666.8 ps SS, 387.1 ps FF; `clk` port registers within 36.7 ps of the mean against 58.8 | `clock_report` on `top-v8`, `top-final`, `fd98d42` |
-| scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 and 1,576; all 36 shift intact | `gate-final`, `fd98d42` |
-| four-state reset | no control output unknown | none unknown, link up 261 cycles after release | `gate-final`, `fd98d42` |
-| MBIST on the final netlist, from the TAP | faults found at their macro and address | one macro and all 80, each with and without a planted fault: pass | `gate-final`, `fd98d42` |
-| mutants caught (all, control) | 85%, 70% | bank 90%, 85% (27 of 30, 17 of 20); top 93.3%, 90% (28 of 30, 18 of 20) | `bank-final`, `top-final`, `fd98d42` |
-| coverage, lines and branches | 90% | bank 99.0%, 98.4%; top 98.7%, 96.7% | `bank-final`, `top-final`, `fd98d42` |
-| protocol models | pass | message model and three pipeline configurations pass | `make model` |
-| grid note | strap layers, pitches, worst drop and place | in `doc/integration.rst` | `bank-final`, `top-final`, `fd98d42` |
+| accesses per cycle, peak workload | 3.0 | 3.000 | `signoff_bank`, bench `test=workload` |
+| fill beats per cycle, 8 banks | 1.0 | 1.000 | `signoff_bank`, bench `test=fill_burst` |
+| load hit latency | at most 7 cycles | 6 | `signoff_bank`, bench `test=workload` |
+| sustained miss stream, clean and dirty victims | recorded | 0.577 beats per cycle | `signoff_bank`, bench `test=miss_stream` |
+| bank setup and hold, every mode and corner | met at 1.176 ns | setup +119.1 ps at SS, hold +13.6 ps at FF | `signoff_bank` |
+| top setup and hold, every mode and corner | met at 1.176 ns | setup +32.1 ps at SS, hold +5.3 ps at FF | `signoff_top` |
+| flat timing, both levels, ports included | met | setup +27.8 ps at SS, hold +5.2 ps at FF, every mode; slew +26.0 ps, capacitance +8.9 fF | `flat_timing` |
+| bank IR drop | at most 0.8% | 0.50% VDD, 0.55% VSS | `signoff_bank` |
+| top IR drop, from the bumps | at most 1.6% | 0.61% VDD, 0.60% VSS | `signoff_top` |
+| IR drop of both levels together | at most 2.4% | 1.11% VDD, 1.15% VSS | `signoff_targets` |
+| power at the workload, TT | recorded | 321.7 mW (301.2 mW in the eight banks, 37.6 mW a bank alone) | `signoff_top`, `signoff_bank` |
+| DRC, LVS, router violations | clean | clean at both levels; DRC draws 107 of the bank's 143 windows and 397 of the top's 1,984 | `signoff_bank`, `signoff_top`; bank draws on `release-a` (`runs/drc_windows.rst`) |
+| bank outline (goal) | at most 13,400 um2 | 13,218 um2 (121.2 x 109.1 um) | `signoff_bank` goals |
+| top outline (goal) | at most 200,000 um2 | 196,181 um2 (617.3 x 317.8 um) | `signoff_top` goals |
+| partition utilization, routed | 54 +/- 0.5% | 53.94% | `signoff_targets` |
+| top aspect ratio | about 2:1 | 1.94:1 | `signoff_targets` |
+| channels between partitions, spine | at most 12 um | 10.15 um, spine 11.88 um | `signoff_targets` |
+| placed instances, without fill and taps | about 208,000 in all (bank about 19,100, top about 45,600, each within 10%) | 198,535 in all; bank 18,814, top 48,023 | `signoff_targets` |
+| SLVT share | at most 25% | top 4.11% (1,975 of 48,023), both levels 0.99% | `signoff_targets` |
+| clock at the top's registers | ports within the limit of the mean | mean 666.8 ps SS, 387.1 ps FF; `clk` port registers within 36.7 ps of the mean against 58.8 | `clock_report`, `signoff_top` clocks |
+| scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 and 1,576; all 36 shift intact | `gate_scan_bank`, `gate_scan_top` |
+| four-state reset | no control output unknown | none unknown, link up 261 cycles after release | `gate_reset_top` |
+| MBIST on the final netlist, from the TAP | faults found at their macro and address | one macro and all 80, each with and without a planted fault: pass | `gate_mbist_one`, `gate_mbist_all` |
+| mutants caught (all, control) | 85%, 70% | bank 86.7%, 80% (26 of 30, 16 of 20, the design's testbench alone, as a release run counts); top 93.3%, 90% (28 of 30, 18 of 20) | `signoff_bank`, `signoff_top` |
+| coverage, lines and branches | 90% | bank 98.6%, 98.1% (the design's testbench alone); top 98.7%, 96.7% | `signoff_bank`, `signoff_top` |
+| protocol models | pass | message model and three pipeline configurations pass | `make model`, not a step of the release run |
+| grid note | strap layers, pitches, worst drop and place | in `doc/integration.rst` | `signoff_bank`, `signoff_top` |
 
 ## Closed and open
 
@@ -76,21 +78,35 @@ CI.
 Open, or not checked:
 
 - DRC: the sign-off DRC of ASAP7 checks a random sample of 10 um windows.
-  The bank's whole run and one further draw (seed 4) checked 58 of its 143
+  The bank's whole run and fourteen further draws checked 107 of its 143
   windows, and the top's whole run 397 of its 1,984. The rest is not
-  checked. Random draws rarely reach the bank's west and east edge columns,
-  so every window was not reached (`runs/drc_windows.rst`).
+  checked. Random draws rarely reach the bank's two edge columns on each
+  side, where most of the 36 windows not drawn lie, and no further draw of
+  the top was run (`runs/drc_windows.rst`).
 - LVS: ASAP7 has no LVS deck. The LVS check traces metal and vias to the
   cells' pins and extracts no device.
 - SRAM timing: the macros have a typical view only, used at every corner
   with a 10% derate. Every timing figure that crosses a macro, and the
   Liberty views built on them, are estimates.
-- Mutants: four survive the top's run (5, 15, 92 and 107 in `top-final`)
-  and six the bank's (7, 8, 26, 95, 105 and 106 in `bank-final`), with the
-  bars met at both levels. `doc/verification.rst` argues each of them
+- Mutants: four survive the top's run (5, 15, 92 and 107) and eight the
+  bank's (4, 7, 8, 26, 95, 104, 105 and 106) in `release-b`, with the bars
+  met at both levels. The bank-alone testbench catches 4 and 104, but a
+  release run counts the design's testbench alone (with it, run `bank-final`
+  caught 27 of 30 and 17 of 20). `doc/verification.rst` argues the others
   unobservable at the top's ports (the two `pr_hold` terms, 92 and 107,
   after the cases written for them found no legal sequence that shows
   them), by reasoning on the RTL and not by a proof.
+
+## Version 1.0
+
+Version 1.0 is commit `d15488a`, tagged `v1.0`. It was signed off by run
+`release-b`: one `make signoff` from a fresh clone of that commit into an
+empty build folder, which passed every step in 127 minutes
+(`runs/release.rst`). The bank's whole run gave SIGNOFF PASS with 29 checks
+passed and its record 22 of 22, and the top's SIGNOFF PASS with 30 checks
+passed, goals 4 of 4 and its record 23 of 23. The figures of the table above
+are those of that run. The commits after `d15488a` change only the README,
+the documents and the run records.
 
 ## Hand-off views
 
