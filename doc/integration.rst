@@ -448,7 +448,7 @@ What was not checked
 
 * DRC. The sign-off deck checks a sample of each die's 10 um windows. On
   the final layouts it ran on 397 of the top's 1,984 windows and, over
-  fifteen draws, on 107 of the bank's 143 (``runs/drc_windows.rst``). Windows
+  27 draws, on 113 of the bank's 143 (``runs/drc_windows.rst``). Windows
   that were not drawn, most of them in the bank's two edge columns on each
   side, are not checked. Markers in rules that the kit's stock
   blocks break as well are not judged.

@@ -21,7 +21,8 @@ abstract equal those of the release run ``release-b`` byte for byte, and
 KLayout's layout comparison finds the two GDS files equal (the files differ
 only in the dates that the stream writes). Each was run as
 ``signoff run signoff/l1d_bank.toml --only drc --seed N -j 4 --out
-build/drc_bank_seedN``, one at a time beside the top sign-off of that run and of ``release-b``.
+build/drc_bank_seedN``, one at a time beside the top sign-off of that run
+and of ``release-b``, and three at a time after it.
 
 ==================  =========  ==========  ===========  =======  ==========
 run                 seed       windows     new          result   time
@@ -38,17 +39,29 @@ run                 seed       windows     new          result   time
 ``drc_bank_seed17`` 17         36          3            pass     9 min
 ``drc_bank_seed18`` 18         36          2            pass     10 min
 ``drc_bank_seed19`` 19         36          0            pass     13 min
-``drc_bank_seed20`` 20         36          2            pass     15 min
+``drc_bank_seed20`` 20         36          2            pass     14 min
 ``drc_bank_seed21`` 21         36          0            pass     13 min
 ``drc_bank_seed22`` 22         36          1            pass     12 min
+``drc_bank_seed23`` 23         36          1            pass     13 min
+``drc_bank_seed24`` 24         36          0            pass     13 min
+``drc_bank_seed25`` 25         36          0            pass     12 min
+``drc_bank_seed26`` 26         36          1            pass     13 min
+``drc_bank_seed27`` 27         36          0            pass     13 min
+``drc_bank_seed28`` 28         36          2            pass     13 min
+``drc_bank_seed29`` 29         36          1            pass     11 min
+``drc_bank_seed30`` 30         36          0            pass     11 min
+``drc_bank_seed31`` 31         36          0            pass     11 min
+``drc_bank_seed32`` 32         36          1            pass     11 min
+``drc_bank_seed33`` 33         36          0            pass     11 min
+``drc_bank_seed34`` 34         36          0            pass     11 min
 ==================  =========  ==========  ===========  =======  ==========
 
-The windows and the new ones are those of ``make drc_windows`` on the
-``release-a`` folders, taken in the order of the table. The time is the
-check's own time in each report. Every draw passed, with no violation outside the rules
-that the kit's stock blocks break too (17,942 to 20,224 such markers in 10
-or 11 rules a draw). Together the fifteen runs cover 107 of the bank's 143
-windows, and the last five added five.
+The windows and the new ones are those of ``scripts/drc_windows.py
+--missing`` on the ``release-a`` folders, taken in the order of the table.
+The time is the check's own time in each report. Every draw passed, with no
+violation outside the rules that the kit's stock blocks break too (17,571 to 20,914 such markers in 10
+or 11 rules a draw). Together the 27 runs cover 113 of the bank's 143
+windows, and the last twelve draws added six.
 
 An earlier draw with seed 4 on the bank of ``fd98d42`` also passed (26
 minutes on three cores, 22 windows beside the whole run's), and a draw with
@@ -69,18 +82,18 @@ three windows each.
 Windows not drawn
 -----------------
 
-``make drc_windows`` on the fifteen runs lists the 36 windows that no draw
-checked, by row from the south edge. Most lie in the two columns at each
-edge::
+The same tally on the 27 runs lists the 30 windows that no draw
+checked, by row from the south edge. Of these, 25 lie in columns 0, 1, 11
+and 12, along the west and east edges::
 
-    drc windows: 107 of 143 windows of 10 um drawn (13 columns, 11 rows)
+    drc windows: 113 of 143 windows of 10 um drawn (13 columns, 11 rows)
     drc windows: row 0 not drawn in columns 0 3 11 12
-    drc windows: row 1 not drawn in columns 1 2 8 9 12
-    drc windows: row 2 not drawn in columns 0 1 9 10
-    drc windows: row 3 not drawn in columns 0 1 6 10 11 12
+    drc windows: row 1 not drawn in columns 1 2 8 12
+    drc windows: row 2 not drawn in columns 0 1 9
+    drc windows: row 3 not drawn in columns 0 1 10 11 12
     drc windows: row 4 not drawn in columns 0 11
-    drc windows: row 5 not drawn in columns 0 1 12
-    drc windows: row 6 not drawn in columns 1 11 12
+    drc windows: row 5 not drawn in columns 1 12
+    drc windows: row 6 not drawn in columns 12
     drc windows: row 7 not drawn in columns 0 11
     drc windows: row 8 not drawn in columns 0 11 12
     drc windows: row 9 not drawn in columns 0 1 12

@@ -42,8 +42,8 @@ The views step stopped after writing the top's SS view::
 The views step writes a note of each view's source for its manifest, quoted
 in single quotes, and the note of the top's Liberty views reads "with
 sign-off's SS.spef". The apostrophe ended the quote. The note came in with
-the commit that added the views to ``make signoff`` (``5c7bd53``), and no run
-of ``make views`` had built the top's Liberty views since. Commit
+the commit that added the views to ``make signoff`` (``5c7bd53``), and the
+views recorded in ``doc/views.rst`` were built before it. Commit
 ``d15488a`` quotes each apostrophe in a note. With that change ``make
 views`` in the same folder built all 24 views and the manifest. Since the
 run had failed, it was repeated whole on the fixed commit.

@@ -46,7 +46,7 @@ reports in `runs/signoff_excerpts.rst`.
 | top IR drop, from the bumps | at most 1.6% | 0.61% VDD, 0.60% VSS | `signoff_top` |
 | IR drop of both levels together | at most 2.4% | 1.11% VDD, 1.15% VSS | `signoff_targets` |
 | power at the workload, TT | recorded | 321.7 mW (301.2 mW in the eight banks, 37.6 mW a bank alone) | `signoff_top`, `signoff_bank` |
-| DRC, LVS, router violations | clean | clean at both levels; DRC draws 107 of the bank's 143 windows and 397 of the top's 1,984 | `signoff_bank`, `signoff_top`; bank draws on `release-a` (`runs/drc_windows.rst`) |
+| DRC, LVS, router violations | clean | clean at both levels; DRC draws 113 of the bank's 143 windows and 397 of the top's 1,984 | `signoff_bank`, `signoff_top`; bank draws on `release-a` (`runs/drc_windows.rst`) |
 | bank outline (goal) | at most 13,400 um2 | 13,218 um2 (121.2 x 109.1 um) | `signoff_bank` goals |
 | top outline (goal) | at most 200,000 um2 | 196,181 um2 (617.3 x 317.8 um) | `signoff_top` goals |
 | partition utilization, routed | 54 +/- 0.5% | 53.94% | `signoff_targets` |
@@ -78,10 +78,10 @@ CI.
 Open, or not checked:
 
 - DRC: the sign-off DRC of ASAP7 checks a random sample of 10 um windows.
-  The bank's whole run and fourteen further draws checked 107 of its 143
+  The bank's whole run and 26 further draws checked 113 of its 143
   windows, and the top's whole run 397 of its 1,984. The rest is not
   checked. Random draws rarely reach the bank's two edge columns on each
-  side, where most of the 36 windows not drawn lie, and no further draw of
+  side, where 25 of the 30 windows not drawn lie, and no further draw of
   the top was run (`runs/drc_windows.rst`).
 - LVS: ASAP7 has no LVS deck. The LVS check traces metal and vias to the
   cells' pins and extracts no device.
