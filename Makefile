@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/l1d_bank.mk
 include flow/l1d_top.mk
+include flow/l1d_top_rev2.mk
 include tb/tb.mk
 include tests/tests.mk
 include flow/signoff.mk
