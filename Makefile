@@ -24,11 +24,15 @@ help:
 	@echo "make model         the protocol models"
 	@echo "make l1d_bank_place, l1d_top_place   each level through placement"
 
-# Bench, coverage, design and lock at both levels, mutants at the top, and the unit testbenches
+# Bench, coverage, design and lock at both levels and on revision 2, mutants on revision 2, and the unit
+# testbenches. The 1.0 top keeps its bench and coverage; its mutants were judged at its release.
 ci-function:
 	$(MAKE) --no-print-directory unit
 	signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage --out $(CI_OUT)/bank_function
-	signoff run signoff/l1d_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
+	signoff run signoff/l1d_top.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/top_function
+	$(MAKE) --no-print-directory l1d_top_rev2_sources
+	signoff run signoff/l1d_top_rev2.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out $(CI_OUT)/top_rev2_function
 
 # The bank through placement, its floorplan check, equivalence and views for the top
 ci-bank:
@@ -39,14 +43,17 @@ ci-bank:
 	$(MAKE) --no-print-directory l1d_bank_equivalence
 	$(MAKE) --no-print-directory l1d_bank_abstract
 
-# The top's own logic synthesized against the bank's views
+# The top's own logic synthesized against the bank's views, in 1.0 and in revision 2
 ci-top: ci-bank
 	$(MAKE) --no-print-directory l1d_top_synth
+	$(MAKE) --no-print-directory l1d_top_rev2_synth l1d_top_rev2_patch
+	$(MAKE) --no-print-directory eco_windows_bad
 
 # Constraints and taps before routing, at both levels
 ci-early: ci-bank ci-top
 	signoff run signoff/l1d_bank.toml --early build/l1d_bank/l1d_bank_placed.def --out $(CI_OUT)/bank_early
 	signoff run signoff/l1d_top.toml --early build/l1d_top/synth/l1d_top.v --out $(CI_OUT)/top_early
+	signoff run signoff/l1d_top_rev2.toml --early build/l1d_top_rev2/synth/l1d_top.v --out $(CI_OUT)/top_rev2_early
 
 ci: ci-function ci-bank ci-top ci-early
 	@echo "ci: all steps passed"

@@ -2,9 +2,11 @@ Interface
 =========
 
 This page gives every port and register of ``l1d_top`` and of the bank
-partition ``l1d_bank``, with the behaviour that is seen at them. It is written
-so that you can verify the cache from it alone. Sizes and the pipeline behind
-the ports are in the specification.
+partition ``l1d_bank`` in revision 2 (release 1.1), with the behaviour that is
+seen at them. It is written so that you can verify the cache from it alone.
+Sizes and the pipeline behind the ports are in the specification. Revision 1
+(release 1.0) answered ERROR at 0x030, and its ID and IDCODE values were
+0x4C314401 and 0x11D1C001.
 
 Conventions
 -----------
@@ -298,7 +300,7 @@ assertion of ``rst_n`` until ``l2_link_up`` is high again, as STATUS shows it.
 ======  ==============  ====  ====  =========================================
 offset  register        dom.  acc.  contents
 ======  ==============  ====  ====  =========================================
-0x000   ID              hclk  R     0x4C314401
+0x000   ID              hclk  R     0x4C314402
 0x004   STATUS          hclk  R     see below
 0x008   MBIST_RESULT    clk   R     see below
 0x00C   CONTROL         clk   W     bit 0: write 1 to clear every counter
@@ -311,10 +313,24 @@ offset  register        dom.  acc.  contents
                                     last beat)
 0x028   WRITEBACKS      clk   R     WbData messages sent
 0x02C   PROBES          clk   R     probes received
+0x030   STORE_STALLS    clk   R     cycles in which a store waited at an
+                                    open store port (see below)
 ======  ==============  ====  ====  =========================================
 
 Reads of CONTROL return 0. Writes to read-only registers are ignored and get
 OKAY. The counters are 32 bits wide and wrap.
+
+STORE_STALLS counts the cycles that end at an edge ``e`` at which
+``core_st_valid`` is high and ``core_st_ready`` is low, and at whose start
+(edge ``e-1``, the edge that loaded ``core_st_ready``) the west hub was not
+holding the core ports closed for a bank sweep or MBIST. The load readies are
+loaded from the same closure at the same edge, so at the ports a cycle counts
+exactly when ``core_st_valid`` and ``core_ld0_ready`` are high and
+``core_st_ready`` is low at its end. A store held at the port through a sweep
+or an MBIST run therefore adds nothing, and only the back-pressure of the
+store input queue and the bank credits is counted. A cycle that ends at edge
+``e`` is added to the counter at edge ``e+2``, as a store accepted at edge
+``e`` is added to STORES.
 
 STATUS bits are synchronized from the core domain one by one, so the register
 can be read at any time:
@@ -347,7 +363,7 @@ the bypass register.
 ===========  ======  =====  ==================================================
 instruction  code    DR     contents
 ===========  ======  =====  ==================================================
-IDCODE       0001    32     0x11D1C001 (version 1, part 0x1D1C, manufacturer
+IDCODE       0001    32     0x21D1C001 (version 2, part 0x1D1C, manufacturer
                             field 0, for the chip to set)
 MBIST_CTRL   1000    9      bit 0 start, bit 1 all macros, bits 8:2 macro
 MBIST_STAT   1001    19     bit 0 running, 1 done, 2 refused, 3 fail,

@@ -843,3 +843,32 @@ clean checkout to GDS outside CI. Until one such run passes at every level,
 each miss is listed in ``signoff/pending`` with its figure. The release run
 of version 1.0 is recorded in ``runs/release.rst``. The tools that run
 each step are listed in ``tools/README.rst``.
+
+Revisions
+---------
+
+=========  =======  =================================  ==================================
+revision   release  what changed                       how it was built
+=========  =======  =================================  ==================================
+1          1.0      first release                      full flow
+2          1.1      STORE_STALLS counter at 0x030, ID  functional ECO on the routed 1.0
+                    0x4C314402, IDCODE 0x21D1C001      top, banks unchanged
+=========  =======  =================================  ==================================
+
+STORE_STALLS tells the architects how often the staging of a merging bank
+fills and back-pressures the store port, so the cycles in which the port is
+closed for a sweep or MBIST are left out. Its exact rule is in the interface
+specification. Like the STORES event, the stall event is registered in the
+west hub and again in the south strip before the adder, because the wire
+between them must have a cycle of its own. The 1.0 RTL, constraints and flow
+scripts stay as they were, so make still rebuilds the 1.0 databases. The RTL
+change is the patch ``eco/l1d_top_rev2_rtl.patch``, which make applies to a
+copy of the sources, and the patched top is synthesized as the reference for
+equivalence. The ECO stage ``flow/l1d_top_rev2/eco.tcl`` then brings only the
+changed logic into the routed 1.0 top, at the D inputs of the changed
+registers, and places, routes and repairs it with every released cell locked.
+The revised top has its own sign-off configuration,
+``signoff/l1d_top_rev2.toml``, which includes the same locked ``l1d_top``
+limits, reads the bank's signed-off run as its level below, and holds the
+ports, outline, placement, clock tree and supply layers of the routed 1.0 top
+as they were.

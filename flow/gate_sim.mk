@@ -3,6 +3,9 @@
 include tools/gate_sim.mk
 
 GATE_BUILD := build/gate_sim
+
+# Testbenches, by default the patched copy of revision 2 (flow/signoff.mk); tb/gate for the 1.0 top
+GATE_TB ?= tb/gate
 GATE_THREADS := 2
 GATE_SEED ?= 1
 PYTHON ?= python3
@@ -20,7 +23,8 @@ GATE_MBIST_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
 GATE_MBIST_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
 
 .PHONY: gate_sim gate_netlists gate_scan_bank gate_scan_bank_bad gate_scan_top gate_scan_top_bad \
-	gate_reset_top gate_reset_top_bad gate_mbist_one gate_mbist_all gate_mbist_one_bad
+	gate_reset_top gate_reset_top_bad gate_mbist_one gate_mbist_all gate_mbist_one_bad \
+	gate_store_stalls gate_store_stalls_bad
 
 gate_sim: gate_scan_bank gate_scan_bank_bad gate_scan_top gate_scan_top_bad gate_reset_top gate_reset_top_bad \
 	gate_mbist_one gate_mbist_all gate_mbist_one_bad
@@ -69,21 +73,21 @@ gate_run = { cat $(GATE_MODELS); printf '%s\n' $(GATE_SRAM_MODELS) $(3) $(4); } 
 	echo "$(2): $(3), log in $(1)/sim.log" && \
 	( start=$$(date +%s); \
 	$(call gate_simulate,$(1)/files.f,$(2),$(GATE_SEED),$(5),$(GATE_THREADS)) > $(1)/sim.log 2>&1; \
-	status=$$?; grep -E "(scan|reset|mbist): |stuck-at-" $(1)/sim.log; \
+	status=$$?; grep -E "(scan|reset|mbist|stalls): |stuck-at-" $(1)/sim.log; \
 	echo "$(2): exit status $$status after $$(( $$(date +%s) - start )) s"; exit $$status )
 
 # Trace a netlist's chains into a table for the testbench: $(call gate_trace,FOLDER,TOP,NETLISTS)
 gate_trace = $(PYTHON) tb/gate/trace_scan_chains.py --top $(2) --out $(1)/chains.txt $(3) > $(1)/trace.log; \
 	status=$$?; cat $(1)/trace.log; exit $$status
 
-GATE_SCAN_CHECK := tb/gate/scan_shift_check.sv
+GATE_SCAN_CHECK := $(GATE_TB)/scan_shift_check.sv
 
 # Scan shift through the bank's four chains
 gate_scan_bank: $(GATE_MODELS) $(GATE_BANK_NETLIST)
 	@mkdir -p $(GATE_BUILD)/scan_bank
 	@$(call gate_trace,$(GATE_BUILD)/scan_bank,l1d_bank,$(GATE_BANK_NETLIST))
 	@$(call gate_run,$(GATE_BUILD)/scan_bank,scan_shift_bank_tb,$(GATE_BANK_NETLIST),\
-		$(GATE_SCAN_CHECK) tb/gate/scan_shift_bank_tb.sv,+chains=$(GATE_BUILD)/scan_bank/chains.txt +seed=$(GATE_SEED))
+		$(GATE_SCAN_CHECK) $(GATE_TB)/scan_shift_bank_tb.sv,+chains=$(GATE_BUILD)/scan_bank/chains.txt +seed=$(GATE_SEED))
 
 # The same on a copy of the bank in which one flop of chain 2 has lost its scan enable
 gate_scan_bank_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST)
@@ -92,7 +96,7 @@ gate_scan_bank_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST)
 		--out $(GATE_BUILD)/scan_bank_bad/l1d_bank_broken.v $(GATE_BANK_NETLIST)
 	@$(call gate_trace,$(GATE_BUILD)/scan_bank_bad,l1d_bank,$(GATE_BUILD)/scan_bank_bad/l1d_bank_broken.v)
 	@if $(call gate_run,$(GATE_BUILD)/scan_bank_bad,scan_shift_bank_tb,$(GATE_BUILD)/scan_bank_bad/l1d_bank_broken.v,\
-		$(GATE_SCAN_CHECK) tb/gate/scan_shift_bank_tb.sv,+chains=$(GATE_BUILD)/scan_bank_bad/chains.txt +seed=$(GATE_SEED)); \
+		$(GATE_SCAN_CHECK) $(GATE_TB)/scan_shift_bank_tb.sv,+chains=$(GATE_BUILD)/scan_bank_bad/chains.txt +seed=$(GATE_SEED)); \
 	then echo "gate_scan_bank_bad: the broken chain passed"; exit 1; \
 	elif grep -q "scan: chain 2 .*FAIL" $(GATE_BUILD)/scan_bank_bad/sim.log; \
 	then echo "gate_scan_bank_bad: chain 2 failed, as it must"; \
@@ -103,7 +107,7 @@ gate_scan_top: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
 	@mkdir -p $(GATE_BUILD)/scan_top
 	@$(call gate_trace,$(GATE_BUILD)/scan_top,l1d_top,$(GATE_TOP_NETLIST) $(GATE_BANK_NETLIST))
 	@$(call gate_run,$(GATE_BUILD)/scan_top,scan_shift_top_tb,$(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST),\
-		$(GATE_SCAN_CHECK) tb/gate/scan_shift_top_tb.sv,+chains=$(GATE_BUILD)/scan_top/chains.txt +seed=$(GATE_SEED))
+		$(GATE_SCAN_CHECK) $(GATE_TB)/scan_shift_top_tb.sv,+chains=$(GATE_BUILD)/scan_top/chains.txt +seed=$(GATE_SEED))
 
 # The same on a copy of the top in which one flop of chain 35 has lost its scan enable
 gate_scan_top_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
@@ -112,7 +116,7 @@ gate_scan_top_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
 		--out $(GATE_BUILD)/scan_top_bad/l1d_top_broken.v $(GATE_TOP_NETLIST) $(GATE_BANK_NETLIST)
 	@$(call gate_trace,$(GATE_BUILD)/scan_top_bad,l1d_top,$(GATE_BUILD)/scan_top_bad/l1d_top_broken.v $(GATE_BANK_NETLIST))
 	@if $(call gate_run,$(GATE_BUILD)/scan_top_bad,scan_shift_top_tb,$(GATE_BANK_NETLIST) $(GATE_BUILD)/scan_top_bad/l1d_top_broken.v,\
-		$(GATE_SCAN_CHECK) tb/gate/scan_shift_top_tb.sv,+chains=$(GATE_BUILD)/scan_top_bad/chains.txt +seed=$(GATE_SEED)); \
+		$(GATE_SCAN_CHECK) $(GATE_TB)/scan_shift_top_tb.sv,+chains=$(GATE_BUILD)/scan_top_bad/chains.txt +seed=$(GATE_SEED)); \
 	then echo "gate_scan_top_bad: the broken chain passed"; exit 1; \
 	elif grep -q "scan: chain 35 .*FAIL" $(GATE_BUILD)/scan_top_bad/sim.log; \
 	then echo "gate_scan_top_bad: chain 35 failed, as it must"; \
@@ -121,7 +125,7 @@ gate_scan_top_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
 # Resets from an unknown state on the top
 gate_reset_top: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
 	@mkdir -p $(GATE_BUILD)/reset_top
-	@$(call gate_run,$(GATE_BUILD)/reset_top,reset_top_tb,$(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST),tb/gate/reset_top_tb.sv,)
+	@$(call gate_run,$(GATE_BUILD)/reset_top,reset_top_tb,$(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST),$(GATE_TB)/reset_top_tb.sv,)
 
 # The same on a copy of the top whose l2_link_up register never resets
 gate_reset_top_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
@@ -129,7 +133,7 @@ gate_reset_top_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST)
 	$(PYTHON) tb/gate/break_netlist.py --top l1d_top --no-reset l2_link_up \
 		--out $(GATE_BUILD)/reset_top_bad/l1d_top_broken.v $(GATE_TOP_NETLIST) $(GATE_BANK_NETLIST)
 	@if $(call gate_run,$(GATE_BUILD)/reset_top_bad,reset_top_tb,$(GATE_BANK_NETLIST) $(GATE_BUILD)/reset_top_bad/l1d_top_broken.v,\
-		tb/gate/reset_top_tb.sv,); \
+		$(GATE_TB)/reset_top_tb.sv,); \
 	then echo "gate_reset_top_bad: the register without reset passed"; exit 1; \
 	elif grep -q "reset: l2_link_up unknown" $(GATE_BUILD)/reset_top_bad/sim.log; \
 	then echo "gate_reset_top_bad: l2_link_up stayed unknown, as it must"; \
@@ -145,7 +149,7 @@ GATE_MBIST_ALL_FAULT := +mbist_fault=u_bank6.u_tag1.u_macro +mbist_fault_addr=19
 
 # Run MBIST in its own folder: $(call gate_mbist,NAME,PLUSARGS)
 gate_mbist = mkdir -p $(GATE_BUILD)/mbist_$(1) && \
-	$(call gate_run,$(GATE_BUILD)/mbist_$(1),mbist_top_tb,$(GATE_MBIST_NETLISTS),tb/gate/mbist_top_tb.sv,$(2))
+	$(call gate_run,$(GATE_BUILD)/mbist_$(1),mbist_top_tb,$(GATE_MBIST_NETLISTS),$(GATE_TB)/mbist_top_tb.sv,$(2))
 
 # Macro 32 (bank 3, data way 2) alone, with and without a stuck bit
 gate_mbist_one: $(GATE_MODELS) $(GATE_MBIST_NETLISTS)
@@ -171,3 +175,21 @@ gate_mbist_one_bad: $(GATE_MODELS) $(GATE_MBIST_NETLISTS)
 		$(GATE_BUILD)/mbist_one_bad/sim.log; \
 	then echo "gate_mbist_one_bad: the fault at macro 32 address 91 failed the run, as it must"; \
 	else echo "gate_mbist_one_bad: failed, but not on the planted fault"; exit 1; fi
+
+# STORE_STALLS after stores held back at the port, read over AHB-Lite
+gate_store_stalls: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST) $(GATE_TB)/store_stalls_top_tb.sv
+	@mkdir -p $(GATE_BUILD)/store_stalls
+	@$(call gate_run,$(GATE_BUILD)/store_stalls,store_stalls_top_tb,$(GATE_BANK_NETLIST) $(GATE_TOP_NETLIST),\
+		$(GATE_TB)/store_stalls_top_tb.sv,)
+
+# The same on the 1.0 top, which has no STORE_STALLS and must answer ERROR at its address
+GATE_RELEASE_TOP_NETLIST ?= build/l1d_top/orfs/results/asap7/l1d_top/base/6_final.v
+
+gate_store_stalls_bad: $(GATE_MODELS) $(GATE_BANK_NETLIST) $(GATE_RELEASE_TOP_NETLIST) $(GATE_TB)/store_stalls_top_tb.sv
+	@mkdir -p $(GATE_BUILD)/store_stalls_bad
+	@if $(call gate_run,$(GATE_BUILD)/store_stalls_bad,store_stalls_top_tb,$(GATE_BANK_NETLIST) $(GATE_RELEASE_TOP_NETLIST),\
+		$(GATE_TB)/store_stalls_top_tb.sv,); \
+	then echo "gate_store_stalls_bad: the 1.0 top passed"; exit 1; \
+	elif grep -q "stalls: FAIL, STORE_STALLS read after the stores answered ERROR" $(GATE_BUILD)/store_stalls_bad/sim.log; \
+	then echo "gate_store_stalls_bad: the 1.0 top answered ERROR for STORE_STALLS, as it must"; \
+	else echo "gate_store_stalls_bad: failed, but not on STORE_STALLS"; exit 1; fi

@@ -4,7 +4,7 @@ include tools/l1d_top_rev2.mk
 
 L1D_REV2_BUILD ?= build/l1d_top_rev2
 L1D_REV2_SOURCES := $(L1D_REV2_BUILD)/src
-L1D_REV2_PATCHES := eco/l1d_top_rev2_rtl.patch $(wildcard eco/l1d_top_rev2_tb.patch)
+L1D_REV2_PATCHES := eco/l1d_top_rev2_rtl.patch $(wildcard eco/l1d_top_rev2_tb.patch) eco/l1d_top_rev2_gate_tb.patch
 L1D_REV2_NETLIST := $(L1D_REV2_BUILD)/synth/l1d_top.v
 L1D_REV2_RTL = $(addprefix $(L1D_REV2_SOURCES)/,$(L1D_TOP_RTL))
 L1D_REV2_PATCH_RTL := $(sort $(wildcard eco/patch/*.v))
@@ -38,6 +38,8 @@ $(L1D_REV2_SOURCES)/applied: $(L1D_REV2_BUILD)/stamps/sources
 	touch $@
 
 l1d_top_rev2_sources: $(L1D_REV2_SOURCES)/applied
+
+$(L1D_REV2_SOURCES)/tb/gate/store_stalls_top_tb.sv: $(L1D_REV2_SOURCES)/applied
 
 # Synthesis of the patched top, the reference of equivalence
 $(L1D_REV2_BUILD)/stamps/synth: l1d_top_force | $(L1D_REV2_SOURCES)/applied
@@ -134,3 +136,64 @@ $(L1D_REV2_BUILD)/reports/final_func_%.txt: $(L1D_REV2_BUILD)/stamps/timing
 l1d_top_rev2_timing: $(L1D_REV2_REPORTS)
 	@for report in $^; do echo "$$report"; sed -n '2,7p' $$report; done
 	@$(call l1d_top_slack_check,$^) || { echo "l1d_top revision 2: the revised layout misses timing"; exit 1; }
+
+# DRC windows that hold the new cells and the rerouted wires of the revision
+L1D_REV2_WINDOWS := $(L1D_REV2_BUILD)/eco_windows.txt
+
+.PHONY: l1d_top_rev2_windows drc_rev2_probe drc_rev2_windows
+
+$(L1D_REV2_WINDOWS): $(L1D_REV2_FINAL_DEF) scripts/eco_windows.py
+	$(PYTHON) scripts/eco_windows.py $(L1D_REV2_RESULTS)/rev2_changes.txt $(L1D_REV2_FINAL_DEF) --out $@
+
+l1d_top_rev2_windows: $(L1D_REV2_WINDOWS)
+
+# Windows that each seed would draw on the revised top, read from the clipped windows of a drc run stopped before
+# its deck runs, against the changed windows
+DRC_REV2_PROBE_SEEDS ?= 1 2 3 4
+DRC_REV2_PROBE_OUT ?= build/drc_rev2_probe
+
+drc_rev2_probe: $(L1D_REV2_WINDOWS)
+	@mkdir -p $(DRC_REV2_PROBE_OUT)
+	@for seed in $(DRC_REV2_PROBE_SEEDS); do \
+		out=$(DRC_REV2_PROBE_OUT)/seed$$seed; rm -rf $$out; \
+		signoff run $(SIGNOFF_TOP_CONFIG) --only drc --seed $$seed -j 1 --out $$out > $$out.log 2>&1 & run=$$!; \
+		waited=0; \
+		until [ -f $$out/report.json ] || [ $$(ls $$out/drc/window*.log.cmd 2>/dev/null | wc -l) -gt 0 ]; do \
+			sleep 5; waited=$$((waited + 5)); \
+			if [ $$waited -ge 1800 ]; then echo "drc probe: seed $$seed clipped no window in 1800 s"; break; fi; \
+		done; \
+		pkill -f -- "--out $$out\b"; kill $$run 2>/dev/null; wait $$run 2>/dev/null; \
+		$(PYTHON_EXE) scripts/drc_windows.py --list --changes $(L1D_REV2_WINDOWS) $$out | grep -v ': [0-9]*,[0-9]* ' \
+			|| exit 1; \
+	done
+
+# Changed windows drawn by the revised top's whole run and by further draws (signoff run ... --only drc --seed N
+# --out build/drc_top_rev2_seedN)
+DRC_REV2_RUNS ?= $(SIGNOFF_TOP_OUT) $(sort $(wildcard build/drc_top_rev2_seed*))
+
+drc_rev2_windows: $(L1D_REV2_WINDOWS)
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(PYTHON_EXE) scripts/drc_windows.py --changes $(L1D_REV2_WINDOWS) $(DRC_REV2_RUNS) > $(DRC_WINDOWS_OUT)/top_rev2.txt; \
+		status=$$?; cat $(DRC_WINDOWS_OUT)/top_rev2.txt; exit $$status
+
+# Bad cases: each list of changes in tests/cases/eco_windows_bad must stop the window list with the message that
+# expected_failures gives, and a window list with an unread line must stop the tally
+.PHONY: eco_windows_bad
+
+eco_windows_bad:
+	@mkdir -p $(L1D_REV2_BUILD)/bad
+	@cases=tests/cases/eco_windows_bad; \
+	$(PYTHON) scripts/eco_windows.py $$cases/good.txt $$cases/tiny.def --out $(L1D_REV2_BUILD)/bad/good.txt \
+		|| { echo "eco windows: the good case failed"; exit 1; }; \
+	while read -r name message; do \
+		result=$(L1D_REV2_BUILD)/bad/$$name.log; \
+		if $(PYTHON) scripts/eco_windows.py $$cases/$$name.txt $$cases/tiny.def --out $(L1D_REV2_BUILD)/bad/$$name.txt \
+			> $$result 2>&1; then cat $$result; echo "eco windows: the bad case $$name passed"; exit 1; fi; \
+		grep -qF "$$message" $$result || { cat $$result; echo "eco windows: $$name did not fail with '$$message'"; exit 1; }; \
+		echo "eco windows: $$name failed ($$message), as it must"; \
+	done < $$cases/expected_failures; \
+	result=$(L1D_REV2_BUILD)/bad/unread_window.log; \
+	if $(PYTHON_EXE) scripts/drc_windows.py --changes $$cases/unread_window.txt $$cases > $$result 2>&1; then \
+		cat $$result; echo "drc windows: the bad window list passed"; exit 1; fi; \
+	grep -qF "unread line: 3;5 cells" $$result || { cat $$result; echo "drc windows: the bad window list failed otherwise"; exit 1; }; \
+	echo "drc windows: the bad window list failed (unread line), as it must"

@@ -4,7 +4,11 @@ include tools/tools.mk
 
 PYTHON ?= python3
 SIGNOFF_BANK_OUT ?= build/signoff_bank
-SIGNOFF_TOP_OUT ?= build/signoff_top
+
+# The top that sign-off judges: revision 2, the ECO on the routed 1.0 top. The 1.0 top is still signed off with
+# SIGNOFF_TOP_CONFIG=signoff/l1d_top.toml SIGNOFF_TOP_OUT=build/signoff_top.
+SIGNOFF_TOP_CONFIG ?= signoff/l1d_top_rev2.toml
+SIGNOFF_TOP_OUT ?= build/signoff_top_rev2
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -12,8 +16,13 @@ SIGNOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # and netlist that sign-off reads and the abstract from the routed bank; the top's give its merged GDS, the
 # bump feed points and the flow's own timing on sign-off's extraction, which must not miss.
 SIGNOFF_BANK_LAYOUT ?= l1d_bank_final l1d_bank_final_def l1d_bank_abstract
-SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps l1d_top_routed_timing
-SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one gate_mbist_all
+SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps l1d_top_rev2_gds l1d_top_rev2_timing
+SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one gate_mbist_all gate_store_stalls
+
+# Gate-level simulations and views of the revised top
+GATE_TOP_FINAL ?= $(L1D_REV2_RESULTS)/6_final.v
+GATE_TB ?= $(L1D_REV2_SOURCES)/tb/gate
+VIEWS_TOP ?= $(L1D_REV2_BUILD)
 
 .PHONY: signoff signoff_bank signoff_top signoff_record flat_timing signoff_targets signoff_targets_bad signoff_force
 
@@ -27,7 +36,7 @@ signoff_bank:
 	signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BANK_OUT)
 
 signoff_top:
-	signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
+	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
 
 # Flat timing inputs, by default the final netlists and extracted parasitics of both sign-off runs
 FLAT_OUT ?= build/flat_timing

@@ -18,7 +18,7 @@ VIEWS_TOP_FINAL = $(VIEWS_TOP_RESULTS)/6_final.def
 
 # Modes as sign-off times them, one SDC file each
 VIEWS_BANK_MODES := $(basename $(notdir $(shell sed -n 's/^sdc = \["\([^"]*\)"\]$$/\1/p' $(BANK_SIGNOFF))))
-VIEWS_TOP_MODES := $(basename $(notdir $(shell sed -n 's/^sdc = \["\([^"]*\)"\]$$/\1/p' signoff/l1d_top.toml)))
+VIEWS_TOP_MODES := $(basename $(notdir $(shell sed -n 's/^sdc = \["\([^"]*\)"\]$$/\1/p' $(SIGNOFF_TOP_CONFIG))))
 
 # Kit libraries of the top at one corner, as in $(call views_top_libs,SS). The SLVT cells come from the swap
 # after routing.
@@ -112,7 +112,7 @@ $(VIEWS_SIGNOFF_BANK)/parasitics/SS.spef: $(VIEWS_BANK)/l1d_bank_final.def
 	@test -s $@ || { echo "views: sign-off wrote no $@"; exit 1; }
 
 $(VIEWS_SIGNOFF_TOP)/parasitics/SS.spef: $(VIEWS_TOP_FINAL)
-	@test "$<" = "$(call views_signoff_def,signoff/l1d_top.toml)" || { \
+	@test "$<" = "$(call views_signoff_def,$(SIGNOFF_TOP_CONFIG))" || { \
 		echo "views: no current sign-off run of $< in $(VIEWS_SIGNOFF_TOP), and sign-off reads another layout"; exit 1; }
 	$(MAKE) --no-print-directory signoff_top SIGNOFF_TOP_OUT=$(VIEWS_SIGNOFF_TOP) \
 		|| echo "views: the top's sign-off did not pass, its parasitics are taken all the same"

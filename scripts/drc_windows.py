@@ -75,17 +75,35 @@ def drc_verdict(run):
     raise WindowError(f"{run}: report.json has no drc check")
 
 
+def read_changes(path):
+    changes = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            match = re.fullmatch(r"(\d+),(\d+)", words[0])
+            if not match:
+                raise WindowError(f"{path}:{number}: unread line: {line.strip()}")
+            changes.add((int(match.group(1)), int(match.group(2))))
+    if not changes:
+        raise WindowError(f"{path}: no windows listed")
+    return changes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that drew DRC windows")
     parser.add_argument("--missing", action="store_true", help="list the windows that no run drew")
     parser.add_argument("--list", action="store_true",
                         help="print each run's windows, without its verdict, for runs stopped after clipping")
+    parser.add_argument("--changes", help="windows that an ECO changed, one 'column,row' a line (scripts/eco_windows.py)")
     arguments = parser.parse_args()
 
     drawn = {}
     grid = None
     try:
+        changes = read_changes(arguments.changes) if arguments.changes else set()
         for run in arguments.runs:
             paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
                            key=lambda path: int(re.sub(r"\D", "", os.path.basename(path))))
@@ -101,6 +119,8 @@ def main():
                 windows.add(window)
             if arguments.list:
                 print(f"drc windows: {run}: " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
+            if changes:
+                print(f"drc windows: {run}: {len(windows & changes)} of the {len(changes)} changed windows")
             new = windows - set(drawn)
             for window in windows:
                 drawn.setdefault(window, run)
@@ -113,6 +133,15 @@ def main():
     total = grid[0] * grid[1]
     print(f"drc windows: {len(drawn)} of {total} windows of {WINDOW_UM:g} um drawn "
           f"({grid[0]} columns, {grid[1]} rows)")
+    if changes:
+        outside = sorted(window for window in changes if not (0 <= window[0] < grid[0] and 0 <= window[1] < grid[1]))
+        if outside:
+            print(f"drc windows: changed window {outside[0][0]},{outside[0][1]} lies outside the grid")
+            return 1
+        missed = sorted(changes - set(drawn), key=lambda window: (window[1], window[0]))
+        print(f"drc windows: {len(changes) - len(missed)} of the {len(changes)} changed windows drawn")
+        for column, row in missed:
+            print(f"drc windows: changed window {column},{row} not drawn")
     if arguments.missing:
         for row in range(grid[1]):
             columns = [str(column) for column in range(grid[0]) if (column, row) not in drawn]

@@ -451,12 +451,12 @@ foreach flop $new_flops {
   [$flop findITerm SI] connect $chain_net
   [$flop findITerm SE] connect [pin_net $best SE]
   $next_si disconnect
-  set output [patch_net "[$flop getName]_qn"]
   set qn [$flop findITerm QN]
-  if {[$qn getNet] ne "NULL"} {
-    set output [$qn getNet]
-  } else {
+  set output [$qn getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$flop getName]_qn"]
     $qn connect $output
+    dict set new_nets [$output getName] $output
   }
   $next_si connect $output
   dict set changed_nets [$chain_net getName] $chain_net
