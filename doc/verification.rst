@@ -756,8 +756,46 @@ request of its id (``random`` seed 1), a store that was not performed while
 loads to its bank came every cycle (``r2_polling_store``), load data and
 WbData that lacked stores during a rewrite of the bank, and a workload that
 replayed a third of its loads (2.665 accesses per cycle). All of them have
-passed since. The request ordering was not seen again in 40 seeds, but it
-depends on timing, so it is not known to be fixed. The testbench's own faults found on the way were an AHB master that
+passed since.
+
+The directed case ``fillack_order`` (``+test=fillack_order``) settles the
+request ordering on the frozen RTL. Each step makes a miss whose fill grants
+S, then a second request of the same id (a GetM for the line, or a GetS for
+another line of its set), and moves one event an edge at a time around the
+FillAck of the first request. On the bank's own timing the core's store or
+load is moved from 14 edges before to 10 edges after the FillAck with every
+credit free (``bank_store``, ``bank_load``). On the top's paths a credit is
+released from 6 edges before to 14 edges after the FillAck's own edge, while
+the FillAck waits in the east hub's writeback queue (``hub_wb``) or behind
+three PrbAcks on its bank's writeback port (``bank_port`` with an upgrade,
+``bank_port_load`` with a load of another line), or while the request waits
+for a request credit (``hub_req``). Of the 140 steps, those of ``hub_wb`` and
+``bank_port`` place the FillAck from 5 edges before to 12 and 15 edges after
+the earliest edge at which the next request of its id could leave. The L2
+model judged every step and saw no request ahead of the FillAck of its id.
+The closest were the GetMs that the hub held, 2 edges after their FillAck (17
+requests came within 4 edges, all in ``hub_wb``). The bank testbench's
+``fillack_then_request`` (``+test=fillack_then_request``, 80 steps) watches
+the bank's ports directly, with ``wb_ready`` held low to keep the FillAck on
+the port, and saw the next request of a set 2 edges after its FillAck left
+the bank at the earliest. So the frozen RTL keeps the rule.
+
+Both cases fail on copies of the RTL that break it. Without the hold in
+``l1d_east_request_arbiter``, ``hub_wb`` sent a GetM one edge ahead of its
+FillAck, the symptom once seen with seed 1, and the L2 model reported
+``second request for id c7 (line 000010853e) before FillAck of line
+000010853e``. Without the wait for ``fillack_busy`` before an upgrade in
+``l1d_bank_miss``, the bank testbench reported ``request for line 0008000020
+at edge 309 before the FillAck of set 0 left the bank`` in every step of
+``port``. Without ``fa_set_busy`` in the allocation check of
+``l1d_bank_pipeline``, it failed in the 12 steps of ``port_load`` where the
+FillAck waited longest, and the top's run failed in ``bank_port_load`` with
+``second request for id 6e (line 0000116b73) before FillAck of line
+0000116a73``. The cases do not cover a probe, a core reset or MBIST during a
+step, or other traffic in the bank, and they run at the built queue depths
+only.
+
+The testbench's own faults found on the way were an AHB master that
 drove its address phase at the edge it sampled (every read came one transfer
 late), directory updates on a request while a probe of its line was open,
 a fill held for a whole bank while a new request in that bank was awaited,

@@ -67,8 +67,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after the first global placement; the RTL ties scan_out low"
 
-# The bank alone, for port rules that the top's bench cannot reach (a fill_ready through reset, a zero-mask store)
+# The bank alone, for port rules that the top's bench cannot reach (a fill_ready through reset, a zero-mask store,
+# the next request of a set against its FillAck on the bank's own port)
 [[extra_bench]]
 top = "l1d_bank_tb"
 files = ["tb/l1d_bank_tb.sv"]
-plusargs = ["+test=reset", "+test=zero_mask_store"]
+plusargs = ["+test=reset", "+test=zero_mask_store", "+test=fillack_then_request"]

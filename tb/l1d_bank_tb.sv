@@ -26,6 +26,7 @@ module l1d_bank_tb;
   logic         fill_last = 1'b0;
   logic [255:0] fill_data = 256'd0;
   logic         wake_grant = 1'b0;
+  logic         wb_ready = 1'b1;
 
   // Outputs
   wire [3:0]   scan_out;
@@ -96,7 +97,7 @@ module l1d_bank_tb;
     .wb_addr         (wb_addr),
     .wb_last         (wb_last),
     .wb_data         (wb_data),
-    .wb_ready        (1'b1),
+    .wb_ready        (wb_ready),
     .mbist_mode      (1'b0),
     .mbist_valid     (1'b0),
     .mbist_write     (1'b0),
@@ -130,6 +131,45 @@ module l1d_bank_tb;
     if (reset_edges >= 1 && (miss_valid !== 1'b0 || wb_valid !== 1'b0 || wake_valid !== 1'b0 ||
                              ld0_resp_valid !== 1'b0 || ld1_resp_valid !== 1'b0))
       error("a valid output is high after a reset edge");
+  end
+
+  // Track each set's request until its FillAck leaves the bank. A request in the FillAck's own
+  // edge counts as early, which is stricter than the L2's rule, because the bank waits for the
+  // edge after its FillAck is taken.
+  int edge_index = 0;
+  bit set_open[32];
+  int fillack_edge[32];
+  int requests_seen = 0;
+  logic [36:0] last_request_addr = 37'd0;
+  int last_request_edge = 0;
+  int gap_min = 1 << 30;
+
+  always @(posedge clk) begin
+    edge_index++;
+    if (!rst_n) begin
+      for (int s = 0; s < 32; s++) begin
+        set_open[s] = 1'b0;
+        fillack_edge[s] = -1;
+      end
+    end else begin
+      if (miss_valid === 1'b1) begin
+        requests_seen++;
+        last_request_addr = miss_addr;
+        last_request_edge = edge_index;
+        if (set_open[miss_addr[4:0]]) begin
+          error($sformatf("request for line %h at edge %0d before the FillAck of set %0d left the bank",
+                          miss_addr, edge_index, miss_addr[4:0]));
+        end else if (fillack_edge[miss_addr[4:0]] >= 0 && edge_index - fillack_edge[miss_addr[4:0]] < gap_min) begin
+          gap_min = edge_index - fillack_edge[miss_addr[4:0]];
+        end
+        set_open[miss_addr[4:0]] = 1'b1;
+      end
+      if (wb_valid === 1'b1 && wb_ready === 1'b1 && wb_kind === 2'd3) begin
+        if (!set_open[wb_addr[4:0]]) error($sformatf("FillAck for set %0d with no request open", wb_addr[4:0]));
+        set_open[wb_addr[4:0]] = 1'b0;
+        fillack_edge[wb_addr[4:0]] = edge_index;
+      end
+    end
   end
 
   // Hold the reset for a number of edges, changing it just after an edge as the top does
@@ -192,12 +232,12 @@ module l1d_bank_tb;
   endtask
 
   // Send the two beats of a fill
-  task automatic fill(logic [4:0] set, logic [511:0] line);
+  task automatic fill(logic [4:0] set, logic [511:0] line, logic [1:0] grant = 2'd2);
     for (int beat = 0; beat < 2; beat++) begin
       @(posedge clk);
       #0.1 fill_valid = 1'b1;
       fill_set = set;
-      fill_grant = 2'd2;
+      fill_grant = grant;
       fill_last = beat[0];
       fill_data = line[256*beat +: 256];
       do @(posedge clk); while (fill_ready !== 1'b1);
@@ -243,6 +283,134 @@ module l1d_bank_tb;
     $display("[%0.3f ns] word %h reads %h after the fill", $realtime, word, data);
   endtask
 
+  // FillAck against the next request of its set
+
+  localparam int NEXT_STORE = 0;
+  localparam int NEXT_LOAD = 1;
+  localparam int NEXT_PORT = 2;
+  localparam int NEXT_PORT_LOAD = 3;
+
+  string next_names[4] = '{"store", "load", "port", "port_load"};
+  int next_set = 0;
+  int next_tag = 32'h0040_0000;
+  int next_steps = 0;
+  int next_ack_rel[$];
+
+  task automatic wait_requests(int count, int limit = 300);
+    int waited;
+    waited = 0;
+    while (requests_seen < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (requests_seen < count) error($sformatf("%0d of %0d requests within %0d cycles", requests_seen, count, limit));
+  endtask
+
+  // Miss on a line granted S, then make a second request of its set, timed from the fill's end
+  task automatic next_request_step(int variant, int delay);
+    logic [4:0] set;
+    logic [39:0] word;
+    logic [39:0] other;
+    logic [511:0] line;
+    logic [1:0] status;
+    logic [63:0] data;
+    int requests_before;
+    int fill_end;
+    int control;
+    int tries;
+
+    set = 5'(next_set);
+    next_set = (next_set + 1) % 32;
+    next_tag++;
+    word = {32'(next_tag), set, 3'd0};
+    next_tag++;
+    other = {32'(next_tag), set, 3'd0};
+    for (int k = 0; k < 8; k++) line[64*k +: 64] = {32'(next_tag), 32'(k)};
+
+    // Miss, with the upgrade already stored where the port is held
+    requests_before = requests_seen;
+    load(word, status, data);
+    wait_requests(requests_before + 1);
+    if (variant == NEXT_PORT_LOAD) #0.1 wb_ready = 1'b0;
+    if (variant == NEXT_PORT) begin
+      #0.1 wb_ready = 1'b0;
+      store(word + 40'd1, 64'h5555_0000_0000_0001, 8'hFF);
+      store_end();
+      repeat (8) @(posedge clk);
+    end
+
+    // Fill with S, then time the access or the port's release
+    fill(set, line, variant == NEXT_LOAD ? 2'd2 : 2'd1);
+    fill_end = edge_index;
+
+    // Load another line of the set until it is requested, while the FillAck waits on the port
+    if (variant == NEXT_PORT_LOAD) begin
+      fork
+        begin
+          while (edge_index < fill_end + delay) @(posedge clk);
+          control = edge_index;
+          #0.1 wb_ready = 1'b1;
+        end
+        begin
+          tries = 0;
+          while (requests_seen < requests_before + 2 && tries < 200) begin
+            load(other, status, data);
+            tries++;
+          end
+        end
+      join
+    end
+
+    while (edge_index < fill_end + delay) @(posedge clk);
+    if (variant != NEXT_PORT_LOAD) control = edge_index;
+    if (variant == NEXT_STORE) begin
+      store(word + 40'd2, 64'h6666_0000_0000_0002, 8'hFF);
+      store_end();
+    end else if (variant == NEXT_LOAD) begin
+      tries = 0;
+      while (requests_seen < requests_before + 2 && tries < 100) begin
+        load(other, status, data);
+        tries++;
+      end
+    end else if (variant == NEXT_PORT) begin
+      #0.1 wb_ready = 1'b1;
+    end
+    wait_requests(requests_before + 2);
+
+    // Report, then fill the second request
+    if (fillack_edge[set] < fill_end) begin
+      error($sformatf("next %s delay %0d: no FillAck for set %0d after the fill", next_names[variant], delay, set));
+      return;
+    end
+    next_ack_rel.push_back(fillack_edge[set] - fill_end);
+    next_steps++;
+    $display("[%0.3f ns] next %s delay %0d: set %0d FillAck at fill end + %0d, request for line %h %0d edges later, control %0d edges from the FillAck",
+             $realtime, next_names[variant], delay, set, fillack_edge[set] - fill_end, last_request_addr,
+             last_request_edge - fillack_edge[set], control - fillack_edge[set]);
+    fill(set, line, variant == NEXT_LOAD || variant == NEXT_PORT_LOAD ? 2'd2 : 2'd3);
+    repeat (40) @(posedge clk);
+    if (set_open[set]) error($sformatf("set %0d still open after the second fill", set));
+  endtask
+
+  task automatic next_request_sweep(int variant, int ahead, int behind);
+    int center;
+    next_ack_rel.delete();
+    next_request_step(variant, 0);
+    if (next_ack_rel.size() == 0) return;
+    center = next_ack_rel[0];
+    for (int delay = center - ahead; delay <= center + behind; delay++) next_request_step(variant, delay < 0 ? 0 : delay);
+  endtask
+
+  task automatic fillack_then_request();
+    next_request_sweep(NEXT_PORT, 4, 12);
+    next_request_sweep(NEXT_PORT_LOAD, 4, 12);
+    next_request_sweep(NEXT_STORE, 12, 8);
+    next_request_sweep(NEXT_LOAD, 12, 8);
+    $display("[%0.3f ns] fillack_then_request: %0d steps, smallest gap from a FillAck to the next request of its set %0d edges",
+             $realtime, next_steps, gap_min);
+    if (next_steps != 2 * 18 + 2 * 22) error($sformatf("%0d of 80 steps completed", next_steps));
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "reset";
@@ -263,6 +431,8 @@ module l1d_bank_tb;
       end
     end else if (test == "zero_mask_store") begin
       zero_mask_store();
+    end else if (test == "fillack_then_request") begin
+      fillack_then_request();
     end else begin
       error($sformatf("unknown run %s", test));
     end

@@ -1844,6 +1844,235 @@ module l1d_tb;
     case_end("victim_behind_acks");
   endtask
 
+  // FillAck against the next request of its id
+
+  localparam int ORDER_STORE = 0;
+  localparam int ORDER_LOAD = 1;
+  localparam int ORDER_WB = 2;
+  localparam int ORDER_PORT = 3;
+  localparam int ORDER_REQ = 4;
+  localparam int ORDER_PORT_LOAD = 5;
+  localparam int ORDER_CLOSE_EDGES = 4;
+
+  string order_names[6] = '{"bank_store", "bank_load", "hub_wb", "bank_port", "hub_req", "bank_port_load"};
+  int order_slot = 0;
+  int order_steps = 0;
+  int order_close = 0;
+  int order_min_gap = 1 << 30;
+  longint order_ack_rel[$];
+  longint order_request_rel[$];
+  longint order_control_rel[$];
+
+  // Wait for a number of requests of one id, at most limit cycles
+  task automatic order_wait_requests(int id, int count, int limit = 3000);
+    int seen;
+    int waited;
+    waited = 0;
+    do begin
+      seen = 0;
+      foreach (u_l2.events[k]) begin
+        if (u_l2.events[k].id == id && (u_l2.events[k].kind == EV_GETS || u_l2.events[k].kind == EV_GETM)) seen++;
+      end
+      if (seen >= count) break;
+      @(posedge clk);
+      waited++;
+    end while (waited < limit);
+    if (seen < count) error($sformatf("fillack_order: %0d of %0d requests for id %h within %0d cycles", seen, count, id, limit));
+  endtask
+
+  // One step: a request, its fill, and a second request of the same id timed by delay
+  task automatic order_step(int path, int delay);
+    int bank;
+    int set;
+    int id;
+    int ticket;
+    int waited;
+    int first;
+    int ack;
+    int second;
+    line_addr_t line;
+    line_addr_t other;
+    longint start;
+    longint reference;
+    longint control;
+    longint ack_edge;
+    longint request_edge;
+    string second_name;
+
+    bank = order_slot % 8;
+    set = order_slot / 8;
+    order_slot++;
+    id = bank * 32 + set;
+    line = make_line(bank, set, fresh_tag());
+    other = make_line(bank, set, fresh_tag());
+    if (path != ORDER_LOAD && path != ORDER_PORT_LOAD) u_l2.grant_s_line[line] = 1;
+    u_l2.events.delete();
+
+    // Fill the hub's writeback queue with PrbAcks, so that the FillAck waits on its bank's port
+    if (path == ORDER_PORT || path == ORDER_PORT_LOAD) begin
+      for (int k = 1; k <= 3; k++) u_l2.queue_probe(make_line((bank + k) % 8, 31, fresh_tag()), PRB_INV);
+      cycles(30);
+    end
+
+    // Send the first request
+    if (path == ORDER_REQ) u_l2.req_credits_released++;
+    ticket = u_core.push_load(0, {line, 3'd0, 3'd0});
+    waited = 0;
+    while (!(model.request[id].valid && model.request[id].line == line) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) error($sformatf("fillack_order: no request for line %h", line));
+    start = edge_count();
+    if (path == ORDER_WB || path == ORDER_PORT || path == ORDER_REQ) u_core.push_store({line, 3'd1, 3'd0}, random64(), 8'hFF);
+    if (path == ORDER_PORT_LOAD) void'(u_core.push_load(1, {other, 3'd0, 3'd0}));
+
+    // Time the access that makes the second request, or the credit that lets the FillAck or request out
+    if (path == ORDER_STORE || path == ORDER_LOAD) begin
+      reference = start;
+      wait_edge(start + delay);
+      control = edge_count();
+      if (path == ORDER_STORE) u_core.push_store({line, 3'd2, 3'd0}, random64(), 8'hFF);
+      else void'(u_core.push_load(1, {other, 3'd0, 3'd0}));
+    end else begin
+      waited = 0;
+      while (!(model.request[id].valid && model.request[id].fill_done) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      reference = edge_count();
+      wait_edge(reference + delay);
+      control = edge_count();
+      if (path == ORDER_WB) u_l2.wb_credits_released += 1;
+      else if (path == ORDER_PORT || path == ORDER_PORT_LOAD) u_l2.wb_credits_released += 4;
+      else u_l2.req_credits_released += 1;
+    end
+
+    // Let the second request's FillAck out, then finish the step
+    order_wait_requests(id, 2);
+    if (path == ORDER_WB || path == ORDER_PORT || path == ORDER_PORT_LOAD) u_l2.wb_credits_released += 1;
+    wait_ticket(ticket);
+    u_core.wait_idle(5000);
+    u_l2.wait_quiet(5000);
+
+    // Find the first request, its FillAck and the next request of the id
+    first = -1;
+    ack = -1;
+    second = -1;
+    foreach (u_l2.events[k]) begin
+      if (u_l2.events[k].id != id) continue;
+      if (u_l2.events[k].kind == EV_GETS || u_l2.events[k].kind == EV_GETM) begin
+        if (first < 0) first = k;
+        else if (second < 0) second = k;
+      end else if (u_l2.events[k].kind == EV_FILLACK && first >= 0 && ack < 0) begin
+        ack = k;
+      end
+    end
+    if (first < 0 || ack < 0 || second < 0) begin
+      error($sformatf("fillack_order %s %0d: id %h has request %0d, FillAck %0d, next request %0d",
+                      order_names[path], delay, id, first, ack, second));
+      return;
+    end
+    ack_edge = u_l2.events[ack].stamp;
+    request_edge = u_l2.events[second].stamp;
+    second_name = u_l2.events[second].kind == EV_GETM ? "GetM" : "GetS";
+    order_steps++;
+    if (request_edge - ack_edge <= ORDER_CLOSE_EDGES) order_close++;
+    if (int'(request_edge - ack_edge) < order_min_gap) order_min_gap = int'(request_edge - ack_edge);
+    order_ack_rel.push_back(ack_edge - reference);
+    order_request_rel.push_back(request_edge - reference);
+    order_control_rel.push_back(control - ack_edge);
+    note($sformatf("fillack_order %s delay %0d: id %h FillAck edge %0d, %s edge %0d, gap %0d, control %0d edges from the FillAck",
+                   order_names[path], delay, id, ack_edge, second_name, request_edge, request_edge - ack_edge, control - ack_edge));
+  endtask
+
+  // Sweep one path around the FillAck edge of a first untimed step, and report where the FillAck
+  // fell against the earliest request edge
+  task automatic order_sweep(int path, int ahead, int behind);
+    longint center;
+    longint earliest;
+    longint lead_min;
+    longint lead_max;
+    longint control_min;
+    longint control_max;
+    int gap_min;
+    case_begin($sformatf("fillack_order_%s", order_names[path]));
+    order_ack_rel.delete();
+    order_request_rel.delete();
+    order_control_rel.delete();
+    order_step(path, 0);
+    if (order_ack_rel.size() == 0) begin
+      error($sformatf("fillack_order %s: the first step did not complete", order_names[path]));
+      return;
+    end
+    center = order_ack_rel[0];
+    for (longint delay = center - ahead; delay <= center + behind; delay++) order_step(path, int'(delay));
+    if (order_request_rel.size() == 0) begin
+      error($sformatf("fillack_order %s: no step completed", order_names[path]));
+      return;
+    end
+    earliest = order_request_rel[0];
+    foreach (order_request_rel[k]) if (order_request_rel[k] < earliest) earliest = order_request_rel[k];
+    lead_min = order_ack_rel[0] - earliest;
+    lead_max = lead_min;
+    control_min = order_control_rel[0];
+    control_max = control_min;
+    gap_min = int'(order_request_rel[0] - order_ack_rel[0]);
+    foreach (order_ack_rel[k]) begin
+      if (order_ack_rel[k] - earliest < lead_min) lead_min = order_ack_rel[k] - earliest;
+      if (order_ack_rel[k] - earliest > lead_max) lead_max = order_ack_rel[k] - earliest;
+      if (order_control_rel[k] < control_min) control_min = order_control_rel[k];
+      if (order_control_rel[k] > control_max) control_max = order_control_rel[k];
+      if (int'(order_request_rel[k] - order_ack_rel[k]) < gap_min) gap_min = int'(order_request_rel[k] - order_ack_rel[k]);
+    end
+    note($sformatf("fillack_order %s: %0d steps, FillAck from %0d to %0d edges after the earliest next request, control from %0d to %0d edges after the FillAck, smallest gap %0d",
+                   order_names[path], order_ack_rel.size(), lead_min, lead_max, control_min, control_max, gap_min));
+    case_end($sformatf("fillack_order_%s", order_names[path]));
+  endtask
+
+  task automatic test_fillack_order();
+    u_l2.fill_delay_min = 4;
+    u_l2.fill_delay_max = 4;
+    u_l2.credit_delay_max = 0;
+
+    // Second requests timed by the core, every credit free
+    order_sweep(ORDER_STORE, 14, 10);
+    order_sweep(ORDER_LOAD, 14, 10);
+
+    // Spend every writeback credit, then release them one step at a time
+    u_l2.hold_wb_credits = 1;
+    u_l2.wb_credits_released = 0;
+    while (u_l2.wb_room > 0) begin
+      u_l2.queue_probe(make_line(7, 30, fresh_tag()), PRB_INV);
+      u_l2.wait_quiet(2000);
+    end
+    order_sweep(ORDER_WB, 6, 14);
+    order_sweep(ORDER_PORT, 6, 14);
+    order_sweep(ORDER_PORT_LOAD, 6, 14);
+    u_l2.hold_wb_credits = 0;
+    settle();
+
+    // Spend every request credit, then release them one step at a time
+    u_l2.hold_req_credits = 1;
+    u_l2.req_credits_released = 0;
+    while (u_l2.req_room > 0) begin
+      int ticket;
+      ticket = u_core.push_load(0, make_address(u_l2.req_room % 8, 31, fresh_tag(), 0));
+      wait_ticket(ticket);
+    end
+    order_sweep(ORDER_REQ, 6, 14);
+    u_l2.hold_req_credits = 0;
+    settle();
+
+    note($sformatf("fillack_order: %0d offsets, %0d next requests within %0d edges of the FillAck of their id, smallest gap %0d edges",
+                   order_steps, order_close, ORDER_CLOSE_EDGES, order_min_gap));
+    $display("FIGURE fillack_order_offsets %0d", order_steps);
+    $display("FIGURE fillack_order_close %0d", order_close);
+    $display("FIGURE fillack_order_min_gap %0d", order_min_gap);
+    check(order_steps == 2 * 26 + 4 * 22, $sformatf("fillack_order: %0d of 140 steps completed", order_steps));
+    final_flush();
+  endtask
+
   task automatic test_races();
     dr01_byte_stores_one_word();
     dr01_store_before_fill();
@@ -2358,6 +2587,7 @@ module l1d_tb;
       "mbist_all": test_mbist_all();
       "registers": test_registers();
       "tap": test_tap();
+      "fillack_order": test_fillack_order();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -82,6 +82,7 @@ module l1d_tb_l2
   bit hold_wb_credits = 0;
   int wb_credits_released = 0;
   bit hold_req_credits = 0;
+  int req_credits_released = 0;
   bit req_credit_sent = 0;
   bit wb_credit_sent = 0;
 
@@ -428,6 +429,8 @@ module l1d_tb_l2
 
       // Return credits
       if (!hold_req_credits) drive_req_credit = pulse_due(req_credit_due, now);
+      else if (req_credits_released > 0) drive_req_credit = pulse_due(req_credit_due, now);
+      if (hold_req_credits && drive_req_credit) req_credits_released--;
       if (!hold_wb_credits) drive_wb_credit = pulse_due(wb_credit_due, now);
       else if (wb_credits_released > 0) drive_wb_credit = pulse_due(wb_credit_due, now);
       if (hold_wb_credits && drive_wb_credit) wb_credits_released--;

@@ -16,7 +16,7 @@ TB_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 	--x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 	-j $(TB_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-# The twelve runs, one plusargs string each
+# The thirteen runs, one plusargs string each
 TB_RUNS := \
 	+test=workload \
 	+test=fill_burst \
@@ -29,7 +29,8 @@ TB_RUNS := \
 	+test=mbist_all@+mbist_fault=u_bank6.u_tag1.u_macro@+mbist_fault_addr=19@+mbist_fault_bit=40@+mbist_fault_value=0@+mbist_expect_macro=65 \
 	+test=registers \
 	+test=tap \
-	+test=miss_stream
+	+test=miss_stream \
+	+test=fillack_order
 
 .PHONY: bench bench-one bench-build bench-bad bench-bank
 
@@ -74,7 +75,7 @@ $(TB_BANK_BINARY): $(TB_BANK_RTL) $(TB_MACROS) tb/l1d_bank_tb.sv tb/tb.mk
 		--Mdir $(TB_BANK_BUILD)/obj_dir $(TB_BANK_RTL) $(TB_MACROS) tb/l1d_bank_tb.sv \
 		> $(TB_BANK_BUILD)/verilator.log 2>&1 || { tail -30 $(TB_BANK_BUILD)/verilator.log; exit 1; }
 
-TB_BANK_RUNS := +test=reset +test=zero_mask_store
+TB_BANK_RUNS := +test=reset +test=zero_mask_store +test=fillack_then_request
 
 bench-bank: $(TB_BANK_BINARY)
 	@failed=0; \
