@@ -336,15 +336,44 @@ proc anchors {inst} {
   return $points
 }
 
+# Put each new flop on its twin of the STORES path, whose register stages the stall path repeats, so that the
+# stall event is registered beside the hub's store logic and again beside the counters
+proc twin {name} {
+  set name [string map {\\ {}} $name]
+  set dollar [string first "\$" $name]
+  set base [string range $name 0 [expr {$dollar - 1}]]
+  set rules {
+    {^u_west_hub\.port_closed_q$} u_west_hub.sweeping_q
+    {^u_west_hub\.event_store_stalls_q$} u_west_hub.event_stores_q
+    {^u_south\.u_regs\.u_counters\.store_stalls_q$} u_south.u_regs.u_counters.stores_q
+    {^u_south\.u_regs\.u_counters\.store_stalls(\[\d+\])$} u_south.u_regs.u_counters.stores
+  }
+  foreach {pattern target} $rules {
+    if {[regexp $pattern $base -> bit]} {
+      return [register "$target$bit"]
+    }
+  }
+  error "new flop $name has no twin"
+}
+
 set places {}
+set pinned {}
 dict for {name entry} $new_insts {
   set inst [lindex $entry 0]
   dict set places $name {}
+  if {[$inst findITerm SI] ne "NULL"} {
+    dict set places $name [inst_center [twin $name]]
+    dict set pinned $name 1
+  }
 }
 for {set round 0} {$round < 20} {incr round} {
   set next {}
   dict for {name entry} $new_insts {
     set inst [lindex $entry 0]
+    if {[dict exists $pinned $name]} {
+      dict set next $name [dict get $places $name]
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -379,7 +408,16 @@ dict for {name point} $places {
   $inst setPlacementStatus PLACED
 }
 
-# Connect each deferred pin to the nearest copy of its net
+# Legalize the new cells with every cell of the released layout locked
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# Connect the clocks, resets and ports where the cells now stand
 proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
@@ -412,7 +450,9 @@ foreach item $deferred {
       }
     }
   } else {
+    # A port's own net is left to its input buffer, which every port has
     foreach net [buffer_tree $target] {
+      if {[llength [$net getBTerms]] > 0} { continue }
       set driver [net_driver $net]
       set point [expr {$driver eq "NULL" ? $place : [inst_center $driver]}]
       if {$driver eq "NULL"} {
@@ -426,6 +466,9 @@ foreach item $deferred {
         set best_distance $d
       }
     }
+  }
+  if {$best eq "NULL"} {
+    error "no net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($kind)"
   }
   $iterm connect $best
   dict set changed_nets [$best getName] $best
@@ -463,15 +506,6 @@ foreach flop $new_flops {
   dict set changed_nets [[pin_net $best SE] getName] [pin_net $best SE]
   puts "scan: [$flop getName] before [$best getName]"
 }
-
-# Legalize the new cells with every cell of the released layout locked
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-check_placement -verbose
 
 # Repair slew, capacitance, setup and hold on the new nets only: the released cells and nets are kept
 foreach inst [$block getInsts] {
