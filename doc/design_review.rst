@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by reviewers who had no part in it. Each finding below was shown
 with a failing case. The DR rows come from the first review of the plan, and
-the R2 rows from a second review of the changed plan. Every fix is written
+the R2 rows from a second review of the changed plan. The ECO rows come from a
+review of the plan for revision 2, made as an ECO on the released 1.0 top. Every fix is written
 into the specification, and no requirement was eased. A covering run marked
 planned does not exist yet.
 
@@ -180,6 +181,57 @@ planned does not exist yet.
        replayed or held only if an older request wrote its set's tags or miss
        record during or after its macro read (rule 9).
      - Pipeline model. ``r2_sequential_loads``. ``test=workload``.
+
+   * - ECO-01
+     - high
+     - With a single event register, the 130 to 380 um wire from the west hub
+       to the south strip lies in front of the 32-bit incrementer, already
+       the top's latest path at synthesis, so the counter misses at SS.
+     - The stall event is registered in the west hub and again in the south
+       strip before the adder, as the STORES event is.
+     - Flow timing of the revised top at SS, +31.8 ps overall and +67.4 ps
+       at ``store_stalls[7]``, the latest counter bit. Slack of the revised
+       top's whole run.
+   * - ECO-02
+     - high
+     - Patching by copying whole fan-in cones replaces the read multiplexer,
+       the AHB decode and the TAP constants under new names, so the removed
+       cells fail ``[frozen]`` placement and added and removed cells together
+       pass 1% of the top.
+     - The ECO patches the D inputs of the changed registers only, and the
+       bound counts added, removed and resized cells together.
+     - ``[frozen]`` and the goals ``eco_cells_changed`` and
+       ``eco_cells_moved_not_resized`` of the revised top's whole run: 224
+       added, 0 removed, 0 resized, 0 moved.
+   * - ECO-03
+     - medium
+     - A ``[frozen]`` hold on the grid's M5 to M7 fails on the new event net
+       and on the neighbours that the router moves, since signals share
+       those layers with straps.
+     - ``[frozen]`` layers hold M8, M9, V7 and V8 only. The lower grid is
+       held by the grid, IR and LVS checks.
+     - ``[frozen]`` layer items, and the grid, ir and lvs checks of the
+       revised top.
+   * - ECO-04
+     - medium
+     - The store ready is low during a reset sweep and an MBIST run, so a
+       store held at the port adds about 259 after a reset and about 2,870
+       during MBIST, and the counter no longer measures staging back-pressure.
+     - Count only while the hub is not holding the port closed, timed to
+       match the registered ready.
+     - ``test=store_stalls_closure`` (held through MBIST, its sweep and a
+       core reset, 0 counted), ``test=store_stalls_merge`` and
+       ``test=store_stalls_credit`` (exact counts).
+   * - ECO-05
+     - medium
+     - If the directed FillAck case finds the ordering gap in the bank, its
+       fix changes the bank, while the top's ECO reads the 1.0 bank run, so
+       its levels check fails.
+     - A bank fix gets a bank ECO of its own, which the top's ECO then reads
+       as its level below.
+     - ``test=fillack_order`` and the bank's ``test=fillack_then_request`` on
+       the frozen RTL both pass, so the bank is unchanged and no bank ECO was
+       made.
 
 The directed cases named above are part of the ``test=races`` run. The models
 are the message model and the pipeline model, which ``make model`` runs. The

@@ -197,3 +197,12 @@ eco_windows_bad:
 		cat $$result; echo "drc windows: the bad window list passed"; exit 1; fi; \
 	grep -qF "unread line: 3;5 cells" $$result || { cat $$result; echo "drc windows: the bad window list failed otherwise"; exit 1; }; \
 	echo "drc windows: the bad window list failed (unread line), as it must"
+
+# The testbench's runs on the patched RTL, as sign-off runs them (eco/l1d_top_rev2.json)
+L1D_REV2_TB_SOURCES = $(addprefix $(L1D_REV2_SOURCES)/,model/l1d_model.sv tb/l1d_tb_pkg.sv tb/l1d_tb_core.sv \
+	tb/l1d_tb_l2.sv tb/l1d_tb_ahb.sv tb/l1d_tb_tap.sv tb/l1d_tb_rev2.sv tb/l1d_tb.sv)
+L1D_REV2_TB_RUNS = $(shell sed 's/ /@/g' eco/l1d_top_rev2_runs.txt)
+
+l1d_top_rev2_bench: $(L1D_REV2_SOURCES)/applied
+	$(MAKE) --no-print-directory bench TB_RTL_DIR=$(L1D_REV2_SOURCES)/rtl TB_BUILD=$(L1D_REV2_BUILD)/tb \
+		TB_SOURCES="$(L1D_REV2_TB_SOURCES)" TB_RUNS="$(L1D_REV2_TB_RUNS)"

@@ -2579,7 +2579,10 @@ module l1d_tb;
       "workload": test_workload();
       "fill_burst": test_fill_burst();
       "random": test_random();
-      "races": test_races();
+      "races": begin
+        test_races();
+        test_fillack_order();
+      end
       "miss_stream": test_miss_stream();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();

@@ -16,7 +16,7 @@ TB_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 	--x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 	-j $(TB_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-# The thirteen runs, one plusargs string each
+# The twelve runs, one plusargs string each. The races run ends with the FillAck ordering sweep.
 TB_RUNS := \
 	+test=workload \
 	+test=fill_burst \
@@ -29,8 +29,7 @@ TB_RUNS := \
 	+test=mbist_all@+mbist_fault=u_bank6.u_tag1.u_macro@+mbist_fault_addr=19@+mbist_fault_bit=40@+mbist_fault_value=0@+mbist_expect_macro=65 \
 	+test=registers \
 	+test=tap \
-	+test=miss_stream \
-	+test=fillack_order
+	+test=miss_stream
 
 .PHONY: bench bench-one bench-build bench-bad bench-bank
 
