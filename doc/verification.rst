@@ -758,8 +758,9 @@ WbData that lacked stores during a rewrite of the bank, and a workload that
 replayed a third of its loads (2.665 accesses per cycle). All of them have
 passed since.
 
-The directed case ``fillack_order`` (``+test=fillack_order``) settles the
-request ordering on the frozen RTL. Each step makes a miss whose fill grants
+The directed case ``fillack_order``, which ends the ``test=races`` run and
+runs alone with ``+test=fillack_order``, settles the request ordering on the
+frozen RTL. Each step makes a miss whose fill grants
 S, then a second request of the same id (a GetM for the line, or a GetS for
 another line of its set), and moves one event an edge at a time around the
 FillAck of the first request. On the bank's own timing the core's store or
