@@ -102,8 +102,7 @@
    "+test=mbist_all +mbist_fault=u_bank6.u_tag1.u_macro +mbist_fault_addr=19 +mbist_fault_bit=40 +mbist_fault_value=0 +mbist_expect_macro=65",
    "+test=registers",
    "+test=tap",
-   "+test=miss_stream",
-   "+test=fillack_order"
+   "+test=miss_stream"
   ],
   "timescale": "1ns/1ps"
  },

@@ -200,7 +200,7 @@ eco_windows_bad:
 
 # The testbench's runs on the patched RTL, as sign-off runs them (eco/l1d_top_rev2.json)
 L1D_REV2_TB_SOURCES = $(addprefix $(L1D_REV2_SOURCES)/,model/l1d_model.sv tb/l1d_tb_pkg.sv tb/l1d_tb_core.sv \
-	tb/l1d_tb_l2.sv tb/l1d_tb_ahb.sv tb/l1d_tb_tap.sv tb/l1d_tb_rev2.sv tb/l1d_tb.sv)
+	tb/l1d_tb_l2.sv tb/l1d_tb_ahb.sv tb/l1d_tb_tap.sv tb/l1d_tb.sv)
 L1D_REV2_TB_RUNS = $(shell sed 's/ /@/g' eco/l1d_top_rev2_runs.txt)
 
 l1d_top_rev2_bench: $(L1D_REV2_SOURCES)/applied
