@@ -518,6 +518,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin 10
