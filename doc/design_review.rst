@@ -189,7 +189,7 @@ planned does not exist yet.
        the top's latest path at synthesis, so the counter misses at SS.
      - The stall event is registered in the west hub and again in the south
        strip before the adder, as the STORES event is.
-     - Flow timing of the revised top at SS, +31.8 ps overall and +67.4 ps
+     - Flow timing of the revised top at SS, +31.8 ps overall and +70.0 ps
        at ``store_stalls[7]``, the latest counter bit. Slack of the revised
        top's whole run.
    * - ECO-02

@@ -835,3 +835,74 @@ What is not checked: the counters' wrap, the exact cycles of the initial
 credits, ``dr09_staging_credits`` at a staging depth other than the built
 one, and the twin-word replay described under the mutant survivors.
 
+
+Revision 2
+----------
+
+The testbench of revision 2 is the one above with the patch
+``eco/l1d_top_rev2_tb.patch``, which make applies to a copy under
+``build/l1d_top_rev2/src`` together with the RTL patch (``make
+l1d_top_rev2_bench``). It changes the expected ID and IDCODE, moves the
+unmapped-address checks of ``registers`` from 0x030 to 0x034 and 0x03C, and
+adds a reference count of STORE_STALLS to the core model: a stall is counted
+at an edge where ``rst_n`` is high, ``core_st_valid`` is high,
+``core_st_ready`` is low and ``core_ld0_ready`` is high, since the load ready
+falls with the same closure as the store port. Counts are compared exactly at
+quiet points and within bounds during traffic.
+
+Sign-off takes at most twelve bench runs, so the six cases below run in the
+``registers`` run, each from a core reset and a TAP reset, and then the
+register test itself. They also run alone by name.
+
+========================  ====================================================  ===============================
+case                      what it does and checks                               counts seen
+========================  ====================================================  ===============================
+store_stalls_merge        stores every cycle to a bank merging six fills, to    219, 281, 203 and 215 stalls,
+                          the pending lines, and to two banks in turn           register equal
+store_stalls_credit       an idle bank's stores blocked behind a bank without   88, 371, 688 and 1,092 stalls,
+                          credits, loads holding a bank, L2 request credits     exact
+                          held, writeback credits held
+store_stalls_clear        CONTROL written with 0 clears nothing; with 1 at a    217, 217, 0, then 262 within
+                          quiet point gives 0; with 1 during stalls stays in    246 to 268, then 496 exact
+                          bounds; counting is exact again after
+store_stalls_closure      a store held through MBIST on macro 13 and its        2,844, 261 and 261 cycles held
+                          sweep, through a core reset, and stalled when the     closed, 0 counted each time
+                          reset comes; ERROR while the core is in reset
+store_stalls_resets       ``hresetn``, ``trst_n`` and ``rst_n`` in mid-traffic  OKAY within bounds after
+                          and the link reset after MBIST, with a read of 0x030  ``hresetn`` and ``trst_n``,
+                          in the first cycle after each; exact afterwards       ERROR after ``rst_n`` and at
+                                                                                the first read after each link
+                                                                                rise
+revision                  ID 0x4C314402 over AHB-Lite and IDCODE 0x21D1C001     212 stalls, unchanged by writes
+                          from the TAP; 0x030 readable as a word only, writes
+                          ignored with OKAY, 0x031, 0x034, 0x038 and 0x03C
+                          answer ERROR; pipelined reads around it
+========================  ====================================================  ===============================
+
+Each case was seen to fail on copies of the RTL. Without the closure term the
+counter read 2,844 after MBIST and 259 after a reset, the figures of the
+review's ECO-04. Counting during the MBIST closure gave 2,588 where 0 was
+expected, using the hub's hold in place of the delayed closure added one stall
+at each end of a closure, an event stuck at 0 failed every counting case, a
+mapped 0x034 and a write that clears the counter failed ``revision``, and
+core registers that answered during reset failed the first-cycle reads. The
+1.0 RTL fails all six cases, and the 1.0 testbench on the patched RTL fails
+only ``registers``, ``tap`` and ``reset_fabric``, on the ID, the IDCODE and
+0x030. The cases were first written as a module of their own; in one process
+with the main sequence the bench took over 35 minutes to compile, and in a
+process of its own about 14.
+
+The gate-level run ``gate_store_stalls`` holds stores to one bank at the port
+of the revised top's routed netlist with the L2 silent after its initial
+credits, counts 383 cycles with ``core_st_valid`` high and ``core_st_ready``
+low, and reads 383 from STORE_STALLS and 0x4C314402 from ID. On the 1.0
+netlist the same bench gets ERROR at 0x030 and fails, as ``gate_store_stalls_bad``
+requires.
+
+Not checked in revision 2: the 32-bit wrap; a link reset without ``rst_n`` in
+mid-traffic (it follows only an MBIST run, which needs empty banks); up to
+three ERROR reads are accepted after a link rise, because of the status
+synchronizer, and one was seen each time. The bench's own checks that stalls
+occurred and that the store waited, and the IDCODE check after ``trst_n`` in
+``store_stalls_resets``, were not seen to fail; the same IDCODE check in
+``revision`` was.

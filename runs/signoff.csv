@@ -40,3 +40,29 @@ l1d_top,setup_slack_ns,0.032072
 l1d_top,synth_cells,24954
 l1d_top,timed_endpoints,52767
 l1d_top,wire_length_um,1.64612e+06
+l1d_top_rev2,bench_accesses_per_cycle,3
+l1d_top_rev2,bench_cycles,5662
+l1d_top_rev2,bench_fill_beats_per_cycle,1
+l1d_top_rev2,bench_fillack_order_close,17
+l1d_top_rev2,bench_fillack_order_min_gap,2
+l1d_top_rev2,bench_fillack_order_offsets,140
+l1d_top_rev2,bench_load_hit_latency,6
+l1d_top_rev2,bench_load_replays_per_cycle,0
+l1d_top_rev2,bench_miss_stream_beats_per_cycle,0.577
+l1d_top_rev2,bench_workload_end_ns,6650.9
+l1d_top_rev2,bench_workload_start_ns,3038.2
+l1d_top_rev2,cell_area_um2,6599.71
+l1d_top_rev2,core_area_um2,194165
+l1d_top_rev2,die_area_um2,196181
+l1d_top_rev2,eco_cells_changed,223
+l1d_top_rev2,eco_cells_moved_not_resized,0
+l1d_top_rev2,excepted_endpoints,13196
+l1d_top_rev2,exceptions,13
+l1d_top_rev2,hold_slack_ns,0.005263
+l1d_top_rev2,max_delays_ns,31.176
+l1d_top_rev2,period_ns,1.176
+l1d_top_rev2,power_mw,321.758
+l1d_top_rev2,setup_slack_ns,0.032075
+l1d_top_rev2,synth_cells,25012
+l1d_top_rev2,timed_endpoints,52977
+l1d_top_rev2,wire_length_um,1.65099e+06
