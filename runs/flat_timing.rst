@@ -417,3 +417,20 @@ serves OpenROAD's own timer was not exercised. The bad cases are not among
 the steps of ``make signoff``. Flat timing and the clock report are, and the
 release run ``release-b`` (``runs/release.rst``) gave the figures of run
 ``flat-v8`` again from a clean checkout.
+
+Revision 2
+----------
+
+Run ``flat-rev2`` (commit ``afe3b3f``) timed the revised top with its eight
+banks from the netlists and parasitics of ``rev2-final`` and ``release-b``'s
+bank. Every check passed::
+
+    func ss setup WNS 27.8 ps, TNS 0.0 ps, 100893 ends, 0 failing
+    func ff hold WNS 5.8 ps, TNS 0.0 ps, 100893 ends, 0 failing
+    func ss max_slew worst slack 25.9 ps, 0 failing
+    func ss max_capacitance worst slack 8.9 fF, 0 failing
+    flat timing: every check passed
+
+The reference arrival is unchanged (``clk`` mean 666.8 ps at SS and 387.1 ps
+at FF), now over 6,275 top registers. Run ``clock-rev2`` gave the same clock
+figures as ``flat-v8`` for the top's registers and the banks.

@@ -346,3 +346,38 @@ as it must::
     gate_scan_top_bad: chain 35 failed, as it must
     gate_reset_top_bad: l2_link_up stayed unknown, as it must
     gate_mbist_one_bad: the fault at macro 32 address 91 failed the run, as it must
+
+Revision 2
+----------
+
+Run ``gate-rev2`` (commit ``afe3b3f``, ``make ... GATE_BUILD=build/gate_sim_rev2``)
+ran the gate-level benches of the patched copy on the revised top's routed
+netlist, the MBIST runs on the netlist of ``rev2-final``, and the bank's
+signed-off netlist. Every run passed. The 35 new flops were stitched into
+chains 32 and 33::
+
+    trace: 32      1578       1578       0  u_west_hub.u_load0.resp_id_q[1]$_SDFF_PP0_ ... u_south.u_mbist.bank_first[12]$_DFF_P_
+    trace: 33      1609       1609       0  u_south.u_mbist.bank_first[19]$_DFF_P_ ... u_east_hub.u_fill.trunk0_beat_q[159]$_SDFFE_PP0P_
+    trace: 36 chains, 46546 scan flops, lengths 1256 to 1609
+    scan: PASS, all 36 chains shift intact
+    reset: PASS, no control output unknown after reset acted, 424 clk cycles checked
+    mbist: IDCODE 21d1c001
+    mbist: result fault at macro 65 address 19, as expected
+
+``gate_store_stalls`` holds stores to bank 5 at the port, with the L2 silent
+after returning its initial credits, and reads STORE_STALLS and ID over
+AHB-Lite::
+
+    stalls: core_st_ready fell 17 cycles after the first store, 17 stores taken
+    stalls: counted 383 cycles with core_st_valid high and core_st_ready low, 17 stores taken
+    stalls: STORE_STALLS read after the stores gives 383 after 9 wait states, as counted
+    stalls: ID 4c314402
+    stalls: PASS, STORE_STALLS matches the 383 stall cycles counted
+
+On the 1.0 netlist the same bench fails as ``gate_store_stalls_bad``
+requires::
+
+    stalls: FAIL, STORE_STALLS read after the stores answered ERROR
+    gate_store_stalls_bad: the 1.0 top answered ERROR for STORE_STALLS, as it must
+
+The other bad cases were not run again on the revised netlist.

@@ -96,3 +96,43 @@ The worst new endpoint in the flow's report is ``store_stalls[7]`` at +70.0
 ps at SS. The ECO stage took under four minutes on eight threads, its
 detailed route 12 s with 84 violations in the first pass and none after the
 fourth.
+
+Sign-off
+--------
+
+The whole run ``rev2-final`` (``build/signoff_top_rev2``, layout of
+``afe3b3f``) gave SIGNOFF PASS with goals 6 of 6 and wrote its figures to
+``runs/signoff.csv`` (``runs/signoff_excerpts.rst`` quotes it). Its
+``[frozen]`` lines:
+
+::
+
+   PASS  frozen       11 of 11 items passed
+         pass ports: 0 changes
+         pass placement: 0 changes
+         pass clock_tree: 0 changes
+         pass layer/M8: 0 changes
+         pass layer/V7: 0 changes
+         pass listed: 0 frozen.except names that match no change
+         note: clock_tree: frozen.except allows 35 changes
+   figures: cells_added=223 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=394
+
+Sign-off counts 394 rerouted nets, against the 355 that the ECO stage
+rerouted itself, because the router also moved neighbours of the new wires.
+
+=========================  ==========================  ==========================
+figure                     1.0 (``top-final``)         revision 2 (``rev2-final``)
+=========================  ==========================  ==========================
+setup, SS                  +32.1 ps                    +32.1 ps
+hold, FF                   +5.3 ps                     +5.3 ps
+top cells' area            6,570.7 um2                 6,599.7 um2
+wire length                1,646,120 um                1,650,985 um
+IR drop VDD, VSS           0.61%, 0.60%                0.608%, 0.604%
+power, TT                  321.7 mW                    321.8 mW
+mutants (all, control)     28 of 30, 18 of 20          28 of 30, 18 of 20
+lines, branches covered    98.7%, 96.7%                98.9%, 96.8%
+=========================  ==========================  ==========================
+
+Flat timing (``flat-rev2``: setup +27.8 ps at SS, hold +5.8 ps at FF), the
+clock report, the target checks and the gate-level runs passed on the same
+layout (``runs/flat_timing.rst``, ``runs/gate_simulation.rst``).

@@ -393,3 +393,61 @@ whole runs ended in SIGNOFF PASS with ``--release``, with every figure as
 above except the bank's mutants and coverage, which a release run counts on
 the design's testbench alone (26 of 30 and 16 of 20 mutants, 98.6% of lines
 and 98.1% of branches).
+
+Revision 2
+----------
+
+The revised top's whole run ``rev2-final`` (``make signoff_top
+SIGNOFF_FLAGS=--record``, folder ``build/signoff_top_rev2``, layout and RTL of
+commit ``afe3b3f``, the bank's ``release-b`` run as its level below) ended in
+SIGNOFF PASS in 95 minutes on ten cores and wrote its 26 figures to
+``runs/signoff.csv``. Its summary lines, in the order they finished:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 107 s
+    PASS  structure    7 of 7 items passed, 127 s
+    PASS  bench        17 of 17 items passed, 156 s
+    PASS  placement    4 of 4 items passed, 291 s
+    PASS  crossings    11 of 11 items passed, 294 s
+    PASS  coverage     3 of 3 items passed, 309 s
+    PASS  equiv        6 of 6 items passed, 421 s
+    PASS  rtl          6 of 6 items passed, 521 s
+    PASS  frozen       11 of 11 items passed, 586 s
+    PASS  parasitics   3 of 3 items passed, 886 s
+    PASS  electrical   19 of 19 items passed, 887 s
+    PASS  slack        72 of 72 items passed, 896 s
+    PASS  corners      14 of 14 items passed, 901 s
+    PASS  gatesim      24 of 24 items passed, 965 s
+    PASS  grid         7 of 7 items passed, 985 s
+    PASS  power        5 of 5 items passed, 1131 s
+    PASS  macros       7 of 7 items passed, 1180 s
+    PASS  mutants      2 of 2 items passed, 1398 s
+    PASS  lvs          7 of 7 items passed, 1840 s
+    PASS  exceptions   3 of 3 items passed, 2344 s
+    PASS  clocks       33 of 33 items passed, 2345 s
+    PASS  constrained  26 of 26 items passed, 2345 s
+    PASS  sdc          31 of 31 items passed, 2349 s
+    PASS  ir           2 of 2 items passed, 2387 s
+    PASS  routing      6 of 6 items passed, 3144 s
+    PASS  drc          3 of 3 items passed, 5684 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l1d_top_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup was +32.1 ps at SS (``u_east_hub.u_fill.out_beat_q[194]`` to
+``u_bank4/fill_data[194]``, as in 1.0) and hold +5.3 ps at FF
+(``core_ld0_addr[38]`` to ``u_west_hub.u_load0.word_q[35]``). The goals
+passed with ``eco_cells_changed`` 223 (at most 480) and
+``eco_cells_moved_not_resized`` 0, and ``[frozen]`` found no change to the
+ports, pins, pin order, outline, placement, clock tree or the layers M8, M9,
+V7 and V8 beyond the 35 new clock sinks that its ``except`` lists. Mutants
+were 28 of 30 and 18 of 20 caught, coverage 98.9% of lines and 96.8% of
+branches, IR drop 0.608% on VDD and 0.604% on VSS, power 321.8 mW, and the DRC
+deck found no marker beyond the stock rules in its 397 windows.

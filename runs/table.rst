@@ -45,7 +45,7 @@ top-grid     M8 and M9 every 6.25 um, split bank pins (sign-off)       -8.8     
 top-eco      same, SLVT swap on the failed path (sign-off)             +19.0     0         +7.8   9 edges   0    not kept
 top-pass     top-eco streamed with the SLVT LEF, whole run: PASS       +19.0     0         +7.8   9 edges   0    not kept
 bank-extra   same bank, bank-alone testbench added (44f2d22): PASS     +105.1    0         +12.5  0         0    6,893
-bank-tall    bank 121.2 x 109.1 um, 80 ps input hold budget (6dff8d4)    +81.9     0         +13.6  not kept  0    not kept
+bank-tall    bank 121.2 x 109.1 um, 80 ps input hold budget (6dff8d4)  +81.9     0         +13.6  not kept  0    not kept
 top-v2       top 617.3 x 317.8 um on bank-tall, routed (flow)          -58.8     -6,583.7  +10.1  not kept  0    not kept
 bank-v3      760 ps output budget (aabe9c0), routed (flow)             +110.2    0         +13.5  86 edges  0    6,864
 bank-v3-so   same, whole run: failed sdc only (signoff_bank_v3)        +119.1    0         +13.6  86 edges  0    6,864
@@ -54,11 +54,18 @@ top-v7       SLVT in repair, swap within 60 ps (OpenROAD extraction)   +25.1    
 top-v7-so    same, whole run: failed power, ir, levels (no bank run)   +25.7     0         +6.9   not kept  0    6,774
 bank-final   bank-v3 rebuilt (fd98d42), whole run: PASS                +119.1    0         +13.6  86 edges  0    6,864
 top-v8       RVT and LVT repair, SLVT only in the swap (fd98d42)       +31.8     0         +5.2   40 edges  0    6,978
-top-final    top-v8, whole run with --record (fd98d42): PASS          +32.1     0         +5.3   40 edges  0    6,978
+top-final    top-v8, whole run with --record (fd98d42): PASS           +32.1     0         +5.3   40 edges  0    6,978
 release-a    make signoff in a clean clone of 08f3761: all but views   +32.1     0         +5.3   40 edges  0    6,978
 release-b    make signoff in a clean clone of d15488a: every step      +32.1     0         +5.3   40 edges  0    6,978
+rev2-a       revision 2 ECO, patch at the core period: flow timing     -366.0    -2,303.0  +5.2   n/a       0    n/a
+rev2-b       ECO, faster patch: sign-off logic, timing, layout, lvs    +32.1     0         +5.9   n/a       0    n/a
+rev2-eco     final ECO on afe3b3f: flow timing                         +31.8     0         +5.8   n/a       0    7,007
+rev2-final   whole sign-off run of the revised top, afe3b3f            +32.1     0         +5.3   n/a       0    7,007
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
+The ``rev2`` rows are the ECO of revision 2 on the routed 1.0 top
+(``l1d_top_rev2_eco.rst``); ``rev2-b`` failed the electrical and clocks
+items that the record describes, and ``rev2-final`` passed every check.
 ``release-a`` and ``release-b`` are the clean-checkout runs of ``make
 signoff`` in ``release.rst``, with the top's sign-off slack. ``release-b``
 signed off version 1.0. The README names the last sign-off runs by their output folders:
@@ -77,7 +84,7 @@ them), ``l1d_bank_outline.rst`` (the bank sized for its routed content),
 instances by kind), ``l1d_top_correlation.rst`` (the flow's slack against
 sign-off's), ``gate_simulation.rst`` (scan shift, four-state reset and MBIST
 from the TAP), ``flat_timing.rst``, ``l1d_top_ir.rst`` (the top's IR drop
-and its grid), ``drc_windows.rst`` (the DRC windows drawn) and ``release.rst`` (the
+and its grid), ``l1d_top_rev2_eco.rst`` (the ECO of revision 2), ``drc_windows.rst`` (the DRC windows drawn) and ``release.rst`` (the
 clean-checkout runs of ``make signoff``). Each names
 the runs of its rows. The top's placed rows time the top with the bank's SS
 abstract, and the routed rows hold at FF. Their area is the top's own cells

@@ -10,103 +10,128 @@ with MBIST and scan under an IEEE 1149.1 TAP.
 <img src="doc/images/l1d_top_routed.png" width="480" alt="routed l1d_top with its eight l1d_bank instances">
 
 *The routed top, 617.3 x 317.8 um, with its eight banks in two rows of four
-either side of the spine (layout of commit `fd98d42`, run `top-v8`).*
+either side of the spine (layout of commit `fd98d42`, run `top-v8`). The
+revised top of revision 2 looks the same at this scale: its 223 new cells lie
+in the west hub and the south strip.*
 
 ## Status
 
-Version 1.0 is signed off. One run of `make signoff` from a clean checkout
-of commit `d15488a` into an empty build folder (run `release-b`, 127
-minutes) rebuilt both levels from the RTL and passed every step: the bank's
-whole run and the top's whole run (which reads that bank run as its level
-below) both end in SIGNOFF PASS with `--release` and every goal met, and
-flat timing of the top with its eight banks, the clock report, the target
-checks, the gate-level simulations of the final netlists and the hand-off
-views pass on the same layouts. `signoff/pending` lists nothing.
+Version 1.0 is signed off and released (commit `d15488a`, tag `v1.0`, run
+`release-b`). Revision 2 (release 1.1) adds the STORE_STALLS counter at
+AHB-Lite 0x030 and raises ID to 0x4C314402 and IDCODE to 0x21D1C001. It is
+built as a functional ECO on the routed 1.0 top, and its whole sign-off run
+`rev2-final` (layout and RTL of commit `afe3b3f`, the bank's `release-b` run
+as its level below) gives SIGNOFF PASS with every goal met, its figures
+recorded in `runs/signoff.csv`. Flat timing, the clock report, the target
+checks and the gate-level simulations pass on the revised top. The
+clean-checkout run of `make signoff` for release 1.1, its views and the tag
+`v1.1` are still to come, so release 1.1 is not yet made.
 
 ## Targets and results
 
-Every figure comes from the release run `release-b` on commit `d15488a`,
-and the last column names its step. The figures equal those of the earlier
-runs on the same layouts at commit `fd98d42` (`bank-final`, `top-final`,
-`flat-v8` and `gate-final`), whose whole runs wrote `runs/signoff.csv`.
-The run records are in `runs/` (`runs/table.rst` lists them, and
-`runs/release.rst` gives the release run), and excerpts of the sign-off
-reports in `runs/signoff_excerpts.rst`.
+Each figure names its run and the commit of the layout it was measured on.
+The bank is the same in both revisions, and its figures come from the release
+run `release-b` of `d15488a`. The top's figures come from revision 2: the
+whole run `rev2-final` and the own checks `flat-rev2`, `clock-rev2`,
+`targets-rev2` and `gate-rev2`, all on `afe3b3f`. The run records are in
+`runs/` (`runs/table.rst` lists them, `runs/l1d_top_rev2_eco.rst` gives the
+ECO and `runs/release.rst` the release run of 1.0), and excerpts of the
+sign-off reports are in `runs/signoff_excerpts.rst`.
 
-| target | required | measured | step of `release-b` |
+| target | required | measured | run (commit) |
 |---|---|---|---|
-| accesses per cycle, peak workload | 3.0 | 3.000 | `signoff_bank`, bench `test=workload` |
-| fill beats per cycle, 8 banks | 1.0 | 1.000 | `signoff_bank`, bench `test=fill_burst` |
-| load hit latency | at most 7 cycles | 6 | `signoff_bank`, bench `test=workload` |
-| sustained miss stream, clean and dirty victims | recorded | 0.577 beats per cycle | `signoff_bank`, bench `test=miss_stream` |
-| bank setup and hold, every mode and corner | met at 1.176 ns | setup +119.1 ps at SS, hold +13.6 ps at FF | `signoff_bank` |
-| top setup and hold, every mode and corner | met at 1.176 ns | setup +32.1 ps at SS, hold +5.3 ps at FF | `signoff_top` |
-| flat timing, both levels, ports included | met | setup +27.8 ps at SS, hold +5.2 ps at FF, every mode; slew +26.0 ps, capacitance +8.9 fF | `flat_timing` |
-| bank IR drop | at most 0.8% | 0.50% VDD, 0.55% VSS | `signoff_bank` |
-| top IR drop, from the bumps | at most 1.6% | 0.61% VDD, 0.60% VSS | `signoff_top` |
-| IR drop of both levels together | at most 2.4% | 1.11% VDD, 1.15% VSS | `signoff_targets` |
-| power at the workload, TT | recorded | 321.7 mW (301.2 mW in the eight banks, 37.6 mW a bank alone) | `signoff_top`, `signoff_bank` |
-| DRC, LVS, router violations | clean | clean at both levels; DRC draws 113 of the bank's 143 windows and 397 of the top's 1,984 | `signoff_bank`, `signoff_top`; bank draws on `release-a` (`runs/drc_windows.rst`) |
-| bank outline (goal) | at most 13,400 um2 | 13,218 um2 (121.2 x 109.1 um) | `signoff_bank` goals |
-| top outline (goal) | at most 200,000 um2 | 196,181 um2 (617.3 x 317.8 um) | `signoff_top` goals |
-| partition utilization, routed | 54 +/- 0.5% | 53.94% | `signoff_targets` |
-| top aspect ratio | about 2:1 | 1.94:1 | `signoff_targets` |
-| channels between partitions, spine | at most 12 um | 10.15 um, spine 11.88 um | `signoff_targets` |
-| placed instances, without fill and taps | about 208,000 in all (bank about 19,100, top about 45,600, each within 10%) | 198,535 in all; bank 18,814, top 48,023 | `signoff_targets` |
-| SLVT share | at most 25% | top 4.11% (1,975 of 48,023), both levels 0.99% | `signoff_targets` |
-| clock at the top's registers | ports within the limit of the mean | mean 666.8 ps SS, 387.1 ps FF; `clk` port registers within 36.7 ps of the mean against 58.8 | `clock_report`, `signoff_top` clocks |
-| scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 and 1,576; all 36 shift intact | `gate_scan_bank`, `gate_scan_top` |
-| four-state reset | no control output unknown | none unknown, link up 261 cycles after release | `gate_reset_top` |
-| MBIST on the final netlist, from the TAP | faults found at their macro and address | one macro and all 80, each with and without a planted fault: pass | `gate_mbist_one`, `gate_mbist_all` |
-| mutants caught (all, control) | 85%, 70% | bank 86.7%, 80% (26 of 30, 16 of 20, the design's testbench alone, as a release run counts); top 93.3%, 90% (28 of 30, 18 of 20) | `signoff_bank`, `signoff_top` |
-| coverage, lines and branches | 90% | bank 98.6%, 98.1% (the design's testbench alone); top 98.7%, 96.7% | `signoff_bank`, `signoff_top` |
+| accesses per cycle, peak workload | 3.0 | 3.000 | `rev2-final` bench `test=workload` (`afe3b3f`); 3.000 in `release-b` |
+| fill beats per cycle, 8 banks | 1.0 | 1.000 | `rev2-final` bench `test=fill_burst` (`afe3b3f`) |
+| load hit latency | at most 7 cycles | 6 | `rev2-final` bench `test=workload` (`afe3b3f`) |
+| sustained miss stream, clean and dirty victims | recorded | 0.577 beats per cycle | `rev2-final` bench `test=miss_stream` (`afe3b3f`) |
+| request ordering against FillAck | no request before the FillAck of its id | 140 offsets of the FillAck on the top's paths, closest request 2 edges after it; 80 steps on the bank's port, closest 2 edges | `rev2-final` bench `test=races` (`afe3b3f`); bank-alone bench `fillack_then_request` in `make bench-bank`, not yet in a whole run |
+| bank setup and hold, every mode and corner | met at 1.176 ns | setup +119.1 ps at SS, hold +13.6 ps at FF | `release-b` `signoff_bank` (`d15488a`) |
+| top setup and hold, every mode and corner | met at 1.176 ns | setup +32.1 ps at SS, hold +5.3 ps at FF | `rev2-final` (`afe3b3f`) |
+| flat timing, both levels, ports included | met | setup +27.8 ps at SS, hold +5.8 ps at FF, every mode; slew +25.9 ps, capacitance +8.9 fF | `flat-rev2` (`afe3b3f`) |
+| bank IR drop | at most 0.8% | 0.50% VDD, 0.55% VSS | `release-b` `signoff_bank` (`d15488a`) |
+| top IR drop, from the bumps | at most 1.6% | 0.61% VDD, 0.60% VSS | `rev2-final` (`afe3b3f`) |
+| IR drop of both levels together | at most 2.4% | 1.11% VDD, 1.15% VSS | `targets-rev2` (`afe3b3f`) |
+| power at the workload, TT | recorded | 321.8 mW (301.2 mW in the eight banks, 37.6 mW a bank alone) | `rev2-final` (`afe3b3f`), `release-b` `signoff_bank` |
+| DRC, LVS, router violations | clean | clean at both levels; DRC draws 113 of the bank's 143 windows, 397 of the top's 1,984 and 50 of the 99 windows that the ECO changed | `release-b` `signoff_bank`, `rev2-final`; bank draws in `runs/drc_windows.rst` |
+| ECO cells added, removed and resized (goal) | at most 1% of the top (480) | 223 added, 0 removed, 0 resized (0.46%) | `rev2-final` goals, `[frozen]` (`afe3b3f`) |
+| cells of 1.0 moved by the ECO (goal) | none but resized ones | 0 | `rev2-final` goals (`afe3b3f`) |
+| `[frozen]` against the routed 1.0 top | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 unchanged | 11 of 11, the 35 new flops excepted as new clock sinks | `rev2-final` (`afe3b3f`) |
+| equivalence with the patched RTL | proved | `equiv` and `rtl` pass | `rev2-final` (`afe3b3f`) |
+| bank outline (goal) | at most 13,400 um2 | 13,218 um2 (121.2 x 109.1 um) | `release-b` `signoff_bank` goals (`d15488a`) |
+| top outline (goal) | at most 200,000 um2 | 196,181 um2 (617.3 x 317.8 um) | `rev2-final` goals (`afe3b3f`) |
+| partition utilization, routed | 54 +/- 0.5% | 53.94% | `targets-rev2` (`afe3b3f`) |
+| top aspect ratio | about 2:1 | 1.94:1 | `targets-rev2` (`afe3b3f`) |
+| channels between partitions, spine | at most 12 um | 10.15 um, spine 11.88 um | `targets-rev2` (`afe3b3f`) |
+| placed instances, without fill and taps | about 208,000 in all (bank about 19,100, top about 45,600, each within 10%) | 198,758 in all; bank 18,814, top 48,246 | `targets-rev2` (`afe3b3f`) |
+| SLVT share | at most 25% | top 4.09% (1,975 of 48,246), both levels 0.99% | `targets-rev2` (`afe3b3f`) |
+| clock at the top's registers | ports within the limit of the mean | mean 666.8 ps SS, 387.1 ps FF over 6,275 registers; `clk` port registers within 36.6 ps of the mean against 58.8 | `clock-rev2`, `rev2-final` clocks (`afe3b3f`) |
+| scan chains | balanced within 10% | bank 4 chains of 1,256 and 1,257; top 32 bank chains and 4 of 1,575 to 1,609; all 36 shift intact | `gate-rev2` (`afe3b3f`) |
+| four-state reset | no control output unknown | none unknown, 424 clk cycles checked | `gate-rev2` (`afe3b3f`) |
+| MBIST on the final netlist, from the TAP | faults found at their macro and address | one macro and all 80, each with and without a planted fault: pass | `gate-rev2` (`afe3b3f`) |
+| STORE_STALLS on the final netlist | equal to the stall cycles | 383 read after 383 counted | `gate-rev2` (`afe3b3f`) |
+| mutants caught (all, control) | 85%, 70% | bank 86.7%, 80% (26 of 30, 16 of 20, the design's testbench alone, as a release run counts); top 93.3%, 90% (28 of 30, 18 of 20) | `release-b` `signoff_bank`, `rev2-final` |
+| coverage, lines and branches | 90% | bank 98.6%, 98.1% (the design's testbench alone); top 98.9%, 96.8% | `release-b` `signoff_bank`, `rev2-final` |
 | protocol models | pass | message model and three pipeline configurations pass | `make model`, not a step of the release run |
-| grid note | strap layers, pitches, worst drop and place | in `doc/integration.rst` | `signoff_bank`, `signoff_top` |
+| grid note | strap layers, pitches, worst drop and place | in `doc/integration.rst` | `signoff_bank`, `rev2-final` |
 
 ## Closed and open
 
 Closed: the specification, interface and review table, the RTL of both
-levels (frozen), the testbench, constraints for the three modes, both levels
-from synthesis to GDS with the bank's abstract, the bumps and the power grid,
-the whole sign-off runs of both levels on the final layouts (SIGNOFF PASS,
-every goal met), flat timing with the ports counted from the top's own
-registers, the clock report of both levels, the target checks, the scan,
-four-state reset and MBIST simulations of the final netlists, the hand-off
-views and the integration notes. Coverage and the mutants at the top run in
-CI.
+levels (frozen at 1.0, with revision 2 as a patch), the testbench with the
+revision 2 cases, constraints for the three modes, both levels from synthesis
+to GDS with the bank's abstract, the bumps and the power grid, the ECO of
+revision 2 on the routed 1.0 top, the whole sign-off runs of the bank
+(`release-b`) and of the revised top (`rev2-final`, SIGNOFF PASS, every goal
+met), flat timing, the clock report, the target checks, and the scan,
+four-state reset, MBIST and STORE_STALLS simulations of the final netlists.
+The request ordering against FillAck is settled: directed cases on the frozen
+RTL found no request ahead of its FillAck, so the bank has no ECO
+(`doc/verification.rst`).
 
 Open, or not checked:
 
+- Release 1.1: the clean-checkout run of `make signoff`, the views of the
+  revised top and the tag `v1.1` have not been made.
+- CI takes about 35 minutes on this machine (run on `db33826`), above the
+  20 minutes aimed at; the revised top's bench, coverage and mutants added
+  about 8 minutes.
 - DRC: the sign-off DRC of ASAP7 checks a random sample of 10 um windows.
   The bank's whole run and 26 further draws checked 113 of its 143
-  windows, and the top's whole run 397 of its 1,984. The rest is not
-  checked. Random draws rarely reach the bank's two edge columns on each
-  side, where 25 of the 30 windows not drawn lie, and no further draw of
-  the top was run (`runs/drc_windows.rst`).
+  windows, and the revised top's whole run 397 of its 1,984, 50 of them
+  among the 99 windows that hold the ECO's new cells and rerouted wires
+  (`runs/drc_windows.rst`). The rest is not checked.
 - LVS: ASAP7 has no LVS deck. The LVS check traces metal and vias to the
   cells' pins and extracts no device.
 - SRAM timing: the macros have a typical view only, used at every corner
   with a 10% derate. Every timing figure that crosses a macro, and the
   Liberty views built on them, are estimates.
-- Mutants: four survive the top's run (5, 15, 92 and 107) and eight the
-  bank's (4, 7, 8, 26, 95, 104, 105 and 106) in `release-b`, with the bars
-  met at both levels. The bank-alone testbench catches 4 and 104, but a
-  release run counts the design's testbench alone (with it, run `bank-final`
-  caught 27 of 30 and 17 of 20). `doc/verification.rst` argues the others
-  unobservable at the top's ports (the two `pr_hold` terms, 92 and 107,
-  after the cases written for them found no legal sequence that shows
-  them), by reasoning on the RTL and not by a proof.
+- Mutants: four survive the revised top's run (5, 15, 92 and 107, as in
+  1.0) and eight the bank's (4, 7, 8, 26, 95, 104, 105 and 106) in
+  `release-b`, with the bars met at both levels. `doc/verification.rst`
+  argues them unobservable at the top's ports by reasoning on the RTL, not
+  by a proof. The revision 2 cases do not test the counter's 32-bit wrap.
 
-## Version 1.0
+## Versions
 
 Version 1.0 is commit `d15488a`, tagged `v1.0`. It was signed off by run
 `release-b`: one `make signoff` from a fresh clone of that commit into an
 empty build folder, which passed every step in 127 minutes
 (`runs/release.rst`). The bank's whole run gave SIGNOFF PASS with 29 checks
 passed and its record 22 of 22, and the top's SIGNOFF PASS with 30 checks
-passed, goals 4 of 4 and its record 23 of 23. The figures of the table above
-are those of that run. The commits after `d15488a` change only the README,
-the documents and the run records.
+passed, goals 4 of 4 and its record 23 of 23. It stays buildable from its
+tag.
+
+Version 1.1 is revision 2. The frozen RTL, constraints and layout scripts
+of 1.0 are unchanged, so `make` still rebuilds the 1.0 databases exactly.
+`eco/l1d_top_rev2_rtl.patch` and the testbench patches in `eco/` are applied
+to a copy under `build/l1d_top_rev2/src`, the patch logic of `eco/patch` is
+synthesized on its own, and the ECO stage `flow/l1d_top_rev2/eco.tcl` brings
+it into the routed 1.0 top at the D inputs of the changed registers, with
+every released cell locked (`make l1d_top_rev2_gds`). The revised top's
+configuration `signoff/l1d_top_rev2.toml` includes the same locked limits,
+reads the bank's run as its level below, and holds a `[frozen]` table
+against the routed 1.0 top with its own goals. `make signoff` now signs off
+the bank and the revised top.
 
 ## Hand-off views
 
@@ -128,7 +153,8 @@ views rest on the SRAMs' typical-only view and are estimates.
 | protocol models | `model/murphi` |
 | constraints | `constraints/l1d_bank`, `constraints/l1d_top` (modes `func`, `shift`, `mbist`) |
 | flow settings and hooks | `flow/l1d_bank`, `flow/l1d_top`, `flow/flat_timing.tcl`, `flow/clock_report.tcl`, `flow/signoff.mk`, `flow/views.mk`, `flow/gate_sim.mk` |
-| own checks | `scripts/check_floorplan.py`, `scripts/check_top_floorplan.py`, `scripts/check_targets.py`, `scripts/drc_windows.py` |
+| own checks | `scripts/check_floorplan.py`, `scripts/check_top_floorplan.py`, `scripts/check_targets.py`, `scripts/drc_windows.py`, `scripts/eco_windows.py` |
+| revision 2 | `eco/` (RTL and testbench patches, patch logic, design file), `flow/l1d_top_rev2.mk`, `flow/l1d_top_rev2/eco.tcl`, `constraints/l1d_top_rev2`, `signoff/l1d_top_rev2.toml` |
 | tool layer (tool names, synthesis scripts, versions, which tool runs each step) | `tools/`, see `tools/README.rst` |
 | sign-off configurations and limits | `signoff/`, `design.json`, `designs/l1d_bank.json` |
 | documents | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/integration.rst`, `doc/views.rst`, `doc/top_floorplan.rst`, `doc/signoff_flow.rst` |
@@ -142,14 +168,17 @@ which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: the unit benches, bench, coverage, design and lock at both levels, mutants at the top, the bank through placement with its floorplan check, the target checks' bad cases, equivalence and the bank's abstract, the top's synthesis, and the early sign-off of both levels |
+| `make ci` | the test command: the unit benches, bench, coverage, design and lock at both levels and on revision 2, mutants on revision 2, the bank through placement with its floorplan check, the target checks' bad cases, equivalence and the bank's abstract, the synthesis of the top and of revision 2 with its patch logic, and the early sign-off of each level |
 | `make bench` | the testbench's runs on the RTL |
 | `make bench-bank` | the bank-alone testbench's runs |
 | `make bench-bad` | the testbench on copies of the RTL with planted faults, each of which must be caught (about 15 minutes) |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
-| `make l1d_bank_final`, `make l1d_top_gds` | each level to GDS |
-| `make signoff` | both levels to GDS, the whole sign-off runs, flat timing, the clock report, the target checks, the gate-level simulations and the views, outside CI (see `doc/signoff_flow.rst`) |
+| `make l1d_bank_final`, `make l1d_top_gds` | each level of 1.0 to GDS |
+| `make l1d_top_rev2_gds`, `make l1d_top_rev2_timing` | revision 2: the patched sources, the ECO on the routed 1.0 top, its GDS and the flow's timing of it |
+| `make l1d_top_rev2_bench` | the testbench of revision 2 on the patched RTL |
+| `make signoff` | both levels of 1.0 and the ECO of revision 2 to GDS, the whole sign-off runs of the bank and the revised top, flat timing, the clock report, the target checks, the gate-level simulations and the views, outside CI (see `doc/signoff_flow.rst`) |
 | `make views` | the hand-off views (see `doc/views.rst`) |
 | `make drc_windows` | the DRC windows drawn by the sign-off runs in `build/` |
+| `make drc_rev2_windows`, `make drc_rev2_probe` | the windows that revision 2 changed, drawn by its runs, and the windows each seed would draw |
 
 Build results go to `build/`, which you can point at a cache folder.
