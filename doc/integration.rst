@@ -8,18 +8,56 @@ SRAM macros, the west hub with the core ports, the east hub with the L2
 channels, and the south strip with the AHB-Lite registers, the MBIST
 controller, the IEEE 1149.1 TAP and the reset synchronizers. You place it once
 per core as a hard macro. Its outline is 617.328 x 317.79 um
-(run ``signoff_top`` of commit ``fd98d42``).
+(run ``signoff_top`` of commit ``fd98d42``). The block that you integrate is
+revision 2 (release 1.1).
 
 The ports and registers, and what is seen at them, are specified in the
-interface specification (``doc/interface.rst``). The design behind them is in
-the specification.
+interface specification (``doc/interface.rst``), which also gives the rule of
+the STORE_STALLS counter at AHB-Lite offset 0x030. The design behind them is
+in the specification.
+
+Revision 2
+----------
+
+Revision 2 is a functional ECO on the routed top of release 1.0, with the
+banks unchanged. It keeps 1.0's pins, outline, placement, clock tree and
+supply grid, so an integration of 1.0 carries over as it is. The only changes
+that you can see at the ports are the new register and the two
+identification values:
+
+==============================  ===================  ====================================
+item                            release 1.0          revision 2
+==============================  ===================  ====================================
+AHB-Lite 0x030                  not mapped (ERROR)   STORE_STALLS, read only
+ID (AHB-Lite 0x000)             0x4C314401           0x4C314402
+TAP IDCODE                      0x11D1C001           0x21D1C001
+==============================  ===================  ====================================
+
+The ECO added 223 cells to the top, 35 of them scan flip-flops, and moved
+none of the released cells. The table compares the placed instances and the
+flat timing of the two. The figures of 1.0 come from the runs on commit
+``fd98d42``, and those of revision 2 from the runs named in the last column,
+all on commit ``afe3b3f``.
+
+==============================  ===================  ===================  ================
+figure                          release 1.0          revision 2           run
+==============================  ===================  ===================  ================
+top's placed instances          48,023               48,246               ``rev2-final``
+placed instances in all         198,535              198,758              ``rev2-final``
+flat setup at SS                +27.8 ps             +27.8 ps             ``flat-rev2``
+flat hold at FF                 +5.2 ps              +5.8 ps              ``flat-rev2``
+flat slew slack, SS and FF      +26.0, +28.1 ps      +25.9, +28.1 ps      ``flat-rev2``
+==============================  ===================  ===================  ================
+
+On the revised netlist, a gate-level run read STORE_STALLS as 383 after 383
+stall cycles that its testbench counted (run ``gate-rev2``).
 
 Views
 -----
 
-``make views`` builds the hand-off views of both levels into ``build/views``
-and lists them in ``MANIFEST.txt``. The views document (``doc/views.rst``)
-gives the full list and the source of each file.
+``make views`` builds the hand-off views of the bank and of the revised top
+into ``build/views`` and lists them in ``MANIFEST.txt``. The views document
+(``doc/views.rst``) gives the full list and the source of each file.
 
 ========  ==================================================================
 view      contents
@@ -92,8 +130,9 @@ clock      pin                               func      mbist     shift     conne
 The insertion delay below is measured from the clock pin to the clock pins of
 the registers, midway between early and late arrival, with extracted
 parasitics. The rows for the banks come from the flat netlist. The figures
-are those of the clock report (``make clock_report``) on the final netlists
-and parasitics of ``signoff_top`` and ``signoff_bank`` (commit ``fd98d42``).
+are those of the clock report (``make clock_report``, run ``clock-rev2``) on
+the final netlists and parasitics of ``rev2-final`` (commit ``afe3b3f``) and
+of the bank's run in ``release-b``. The ``clk`` rows are the same as in 1.0.
 
 ========  ================  ======  ============================  =================  =================
 clock     registers         corner  insertion (ps)                mean (ps)          skew (ps)
@@ -102,24 +141,36 @@ clock     registers         corner  insertion (ps)                mean (ps)     
 ``clk``   top               FF      359.8 to 411.4                387.1              51.6
 ``clk``   banks             SS      606.3 to 643.4                622.8              37.1
 ``clk``   banks             FF      349.9 to 384.4                367.6              34.5
-``hclk``  top               SS      160.8 to 171.1                166.8              10.4
-``hclk``  top               FF      83.4 to 89.1                  86.3               5.7
-``tck``   top               SS      117.3 to 122.9                118.6              5.6
-``tck``   top               FF      60.4 to 64.1                  62.2               3.7
+``hclk``  top               SS      163.6 to 171.7                169.0              8.1
+``hclk``  top               FF      84.6 to 91.0                  87.3               6.4
+``tck``   top               SS      117.4 to 123.0                118.8              5.6
+``tck``   top               FF      60.4 to 64.1                  62.3               3.7
 ========  ================  ======  ============================  =================  =================
 
 Reference arrival
 ~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival at the top's registers, outside
-the banks, which is the mean of the rows marked "top". The same arrival is
-used in the block's sign-off and in flat timing. Balance the registers of the
-core and the L2 that drive or sample the block's ``clk`` ports to it, so that
-the clock edge reaches them at its time at the block's ``clk`` pin plus that
-mean. Do the same for the fabric's AHB-Lite registers on ``hclk`` and for the
-test controller on ``tck``. The top's 1,052 ``clk`` port registers lie
-within 36.7 ps of the mean at SS and within 24.2 ps at FF, against a limit
-of 58.8 ps (the clocks check of ``signoff_top``).
+the banks, as the sign-off constraints take it. The same arrival is used in
+the block's sign-off and in flat timing, whose figures are given below (run
+``flat-rev2``, the same as in 1.0). The ``clk`` mean is taken over 6,275 top
+registers, 35 more than in 1.0.
+
+=========  ========  ========
+clock      SS (ps)   FF (ps)
+=========  ========  ========
+``clk``    666.8     387.1
+``hclk``   169.0     87.3
+``tck``    118.4     62.1
+=========  ========  ========
+
+Balance the registers of the core and the L2 that drive or sample the block's
+``clk`` ports to this arrival, so that the clock edge reaches them at its time
+at the block's ``clk`` pin plus the figure above. Do the same for the
+fabric's AHB-Lite registers on ``hclk`` and for the test controller on
+``tck``. The top's 1,053 ``clk`` port registers lie within 36.6 ps of the
+mean at SS and within 24.2 ps at FF, against a limit of 58.8 ps (the clocks
+check of ``rev2-final``, commit ``afe3b3f``; 1.0 had 1,052 within 36.7 ps).
 
 The SDC views name a register of the block, nearest to the mean, as the
 reference of each port budget, and your timer then counts from the same
@@ -205,7 +256,8 @@ At power-up, bring the block out of reset as follows.
 3. After ``rst_n`` rises, the core domain leaves reset two ``clk`` edges later
    and the banks one edge after that. The banks then sweep their tags for 256
    cycles. ``l2_link_up`` rises when the sweep ends, 261 ``clk`` cycles after
-   release in the gate-level reset run (run ``gate-final``).
+   release in the gate-level reset run on the 1.0 netlist (run
+   ``gate-final``).
 4. The core ports become ready with the link. From the cycle after the link
    rises, the cache returns its 4 probe and 8 fill credits, one per cycle, and
    the L2 returns its request and writeback credits.
@@ -307,9 +359,11 @@ centred on the top's M7 pairs. The IR solver then spreads each bank's
 current over the crossings (``doc/top_floorplan.rst``).
 
 The worst static drop of each level is given below in percent of 0.7 V, with
-its place in um from that level's origin. The bank's figures come from the
-run ``signoff_bank`` and the top's from ``signoff_top``, both of commit
-``fd98d42``.
+its place in um from that level's origin. The bank's figures come from its
+run in ``release-b`` (commit ``d15488a``), and the top's worst drops from
+``rev2-final``, in which they are the same as in 1.0. The drops at the pins
+of ``u_bank5`` come from ``signoff_top`` of commit ``fd98d42``, and the sums
+of both levels from the target check ``targets-rev2``.
 
 =======  ====  ============================  ==================================================  =====
 level    net   worst drop                    place                                               limit
@@ -330,23 +384,24 @@ The drops of the two levels add. The rows for both levels are the sum of the
 worst of each level, which is what the target check judges
 (``make signoff_targets``). Inside a bank the two levels add most in
 ``u_bank5``, whose pins see the top's worst drop, to at most
-0.96% on VDD and 0.92% on VSS.
+0.96% on VDD and 0.92% on VSS in 1.0.
 
 Power
 ~~~~~
 
 The power is that of the peak workload in the testbench, two load hits and
 one store in each cycle to four banks while the other four merge fills, at TT
-(run ``signoff_top`` of commit ``fd98d42``). The SRAMs count at the specified
-power of a macro accessed every cycle.
+(run ``rev2-final``, with the bank's figure from its run in ``release-b``).
+The whole block drew 321.7 mW in 1.0. The SRAMs count at the specified power
+of a macro accessed every cycle.
 
 ================================  ======================
 part                              power at TT
 ================================  ======================
-whole block                       321.7 mW
+whole block                       321.8 mW
 eight banks                       301.2 mW
 one bank                          37.65 mW
-top outside the banks             20.5 mW
+top outside the banks             20.6 mW
 ================================  ======================
 
 Test access
@@ -364,7 +419,7 @@ chip's other TAPs. ``tdo`` changes on the falling edge of ``tck``.
 ===========  ======  ====  ======================================================
 instruction  code    bits  data register
 ===========  ======  ====  ======================================================
-IDCODE       0001    32    0x11D1C001, selected after reset (version 1, part
+IDCODE       0001    32    0x21D1C001, selected after reset (version 2, part
                            0x1D1C). The manufacturer field is 0 in the netlist.
 MBIST_CTRL   1000    9     bit 0 start, bit 1 all macros, bits 8:2 macro
 MBIST_STAT   1001    19    bit 0 running, 1 done, 2 refused, 3 fail, 10:4
@@ -408,10 +463,11 @@ address     18:11       19:12
 ==========  ==========  ======================  ==============
 
 The macro and address are those of the first failing read. On the final
-netlist of ``signoff_top``, a gate-level run that starts MBIST and reads its
-result through the TAP alone found a planted fault at its macro and address,
-on one macro and on all 80 (run ``gate-final``). The testbench's MBIST cases
-pass on the same netlist in sign-off's gate-level runs.
+netlist of ``rev2-final``, gate-level runs that start MBIST and read its
+result through the TAP alone pass on one macro and on all 80, with and
+without a planted fault, which is found at its macro and address (run
+``gate-rev2``, in which the IDCODE reads 21d1c001). The testbench's MBIST
+cases pass on the same netlist in sign-off's gate-level runs.
 
 Scan
 ~~~~
@@ -425,9 +481,10 @@ and ``hclk`` from one 100 MHz shift clock and hold ``trst_n`` low. While
 which gives the tester control of it.
 
 The chain lengths below are those of the chain tracer and the scan shift run
-on the routed netlists of both levels (run ``gate-final``, with the top's
-``6_final.v`` of commit ``fd98d42``). A scan flop has only an inverted
-output, and a chain of odd length therefore comes out inverted at
+on the routed netlists (run ``gate-rev2``, with the revised top's
+``6_final.v`` of commit ``afe3b3f``). The ECO stitched its 35 flip-flops into
+chains 32 and 33, which held 1,576 each in 1.0. A scan flop has only an
+inverted output, and a chain of odd length therefore comes out inverted at
 ``scan_out``.
 
 ============  ===============================================  ================================
@@ -436,22 +493,26 @@ chains        contents                                         flip-flops
 ``4b + c``    chain ``c`` of bank ``b`` (``b`` 0 to 7,         1,256 for ``c`` 0
               ``c`` 0 to 3)                                    and 2, 1,257 for 1
                                                                and 3
-32 to 34      the top's ``clk`` flip-flops                     1,576 each
+32            the top's ``clk`` flip-flops                     1,578
+33            the top's ``clk`` flip-flops                     1,609
+34            the top's ``clk`` flip-flops                     1,576
 35            the top's ``hclk`` flip-flops, one lockup        1,575
               latch, then ``clk`` flip-flops
 ============  ===============================================  ================================
 
-All 36 chains shift intact in that run, at least 3,200 bits on each.
+All 36 chains, 46,546 flip-flops in all, shift intact in that run.
 
 What was not checked
 --------------------
 
 * DRC. The sign-off deck checks a sample of each die's 10 um windows. On
-  the final layouts it ran on 397 of the top's 1,984 windows and, over
+  the 1.0 layouts it ran on 397 of the top's 1,984 windows and, over
   27 draws, on 113 of the bank's 143 (``runs/drc_windows.rst``). Windows
   that were not drawn, most of them in the bank's two edge columns on each
-  side, are not checked. Markers in rules that the kit's stock
-  blocks break as well are not judged.
+  side, are not checked. Of the revised top, ``make drc_rev2_windows``
+  tallies which windows that hold the ECO's cells and rerouted nets the
+  draws reached, and those not reached are not checked either. Markers in
+  rules that the kit's stock blocks break as well are not judged.
 * LVS. ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the banks are traced to
   their pins and rest on the bank's run.

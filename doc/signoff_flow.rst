@@ -10,6 +10,13 @@ that the command does not measure, and the gate-level simulations of the
 final netlists. ``make signoff`` runs all of them after rebuilding both
 levels to GDS.
 
+The top that ``make signoff`` judges is revision 2 (release 1.1). Make
+rebuilds the 1.0 bank and top from the checkout, since the RTL, constraints
+and scripts of 1.0 are unchanged, and the ECO stage then builds the revised
+top on the routed 1.0 top. The bank and the revised top are signed off, the
+top with ``signoff/l1d_top_rev2.toml`` into ``build/signoff_top_rev2``
+(``SIGNOFF_TOP_CONFIG`` and ``SIGNOFF_TOP_OUT``).
+
 Running it
 ----------
 
@@ -32,22 +39,27 @@ bank layout          ``l1d_bank_final``, ``l1d_bank_final_def`` and
 ``signoff_bank``     ``signoff run signoff/l1d_bank.toml`` into
                      ``build/signoff_bank``, started as soon as the bank is
                      built and run beside the top's layout
-top layout           ``l1d_top_gds``, ``l1d_top_bumps`` and
-                     ``l1d_top_routed_timing``: the top to its merged GDS, the
-                     bump feed points, and the flow's own timing on sign-off's
-                     extraction, which fails on negative slack
-                     (``SIGNOFF_TOP_LAYOUT``)
-``signoff_top``      ``signoff run signoff/l1d_top.toml`` into
-                     ``build/signoff_top``
+top layout           ``l1d_top_gds``, ``l1d_top_bumps``, ``l1d_top_rev2_gds``
+                     and ``l1d_top_rev2_timing``: the 1.0 top to its merged
+                     GDS and the bump feed points, then the ECO stage to the
+                     revised top's merged GDS, and the flow's own timing of
+                     the revised top at SS and FF, which fails on negative
+                     slack (``SIGNOFF_TOP_LAYOUT``)
+``signoff_top``      ``signoff run signoff/l1d_top_rev2.toml`` into
+                     ``build/signoff_top_rev2``
 ``flat_timing``      flat timing of the top with the eight banks, every mode,
                      setup at SS and hold at SS and FF
 ``clock_report``     insertion delay and skew of both levels and the flat
                      design
 ``signoff_targets``  ``scripts/check_targets.py`` on both levels
-gate simulations     scan shift of both levels, the four-state reset and MBIST
-                     from the TAP on one macro and on all 80
+gate simulations     scan shift of both levels, the four-state reset, MBIST
+                     from the TAP on one macro and on all 80, and a read of
+                     STORE_STALLS after counted stall cycles
+                     (``gate_store_stalls``), on the revised top's netlist
+                     with the gate-level testbenches of its patched sources
                      (``SIGNOFF_GATE_SIMS``)
-``views``            the hand-off views (see the views document)
+``views``            the hand-off views of the bank and the revised top (see
+                     the views document)
 ===================  ==========================================================
 
 Each step is also a make target of its own. The top's whole run starts only
@@ -56,9 +68,18 @@ checks read the bank's report (``build/signoff_bank/report.json``, named in
 the top's ``[[macro]]`` entry), and a run empties its folder when it starts.
 ``SIGNOFF_BANK_JOBS`` (6) and ``SIGNOFF_TOP_JOBS`` (13) set the cores of the
 two whole runs, and ``SIGNOFF_STEPS`` lists the steps that follow the bank's.
-From a clean checkout with ``SIGNOFF_BANK_JOBS=7 SIGNOFF_TOP_JOBS=11``, the
-whole of ``make signoff`` took 127 minutes (run ``release-b`` in
-``runs/release.rst``), most of it in the top's DRC.
+For release 1.0, the whole of ``make signoff`` took 127 minutes from a clean
+checkout with ``SIGNOFF_BANK_JOBS=7 SIGNOFF_TOP_JOBS=11`` (run ``release-b``
+in ``runs/release.rst``), most of it in the top's DRC. For release 1.1,
+``make signoff`` has not yet been run from a clean checkout.
+
+The 1.0 top is still signed off on its own with::
+
+    make signoff_top SIGNOFF_TOP_CONFIG=signoff/l1d_top.toml SIGNOFF_TOP_OUT=build/signoff_top
+
+Flat timing, the clock report and the target checks read the top's run from
+``SIGNOFF_TOP_OUT``, so ``SIGNOFF_TOP_OUT=build/signoff_top`` points them at
+the 1.0 top.
 
 When ``signoff/pending`` lists nothing, both whole runs apply the release
 bars (``--release``). Their ``record`` check then compares each run's main

@@ -1,9 +1,9 @@
 Views
 -----
 
-The block is handed off as the routed top ``l1d_top`` with its eight
-``l1d_bank`` instances, together with the views of the bank that the top was
-built from. You build every view from a clean checkout with::
+The block is handed off as the routed top ``l1d_top`` of revision 2 with its
+eight ``l1d_bank`` instances, together with the views of the bank that the top
+was built from. You build every view from a clean checkout with::
 
     make views NUM_CORES=4
 
@@ -12,15 +12,24 @@ The views are written to ``build/views``, or to the folder that you give as
 first and the top's after them, because the top's layout and sign-off read the
 bank's abstract, GDS and sign-off report. It writes ``MANIFEST.txt`` last.
 
+The top's views come from the revised top in ``build/l1d_top_rev2``, which the
+ECO stage builds on the routed 1.0 top, and from its sign-off run in
+``build/signoff_top_rev2`` (``signoff/l1d_top_rev2.toml``). The views of the
+1.0 top are still made from its own layout and sign-off run if you name them::
+
+    make views SIGNOFF_TOP_CONFIG=signoff/l1d_top.toml SIGNOFF_TOP_OUT=build/signoff_top \
+        VIEWS_TOP=build/l1d_top VIEWS_DIR=build/views_1_0
+
 Each view depends on the layout rule that makes its source, so make builds
-whatever is missing or out of date. On layouts and sign-off runs that already
-existed, the target took 1 min 43 s with ``NUM_CORES=2`` (folder
-``build/views_h3``, checkout ``6dff8d4``, on the bank layout in
-``build/l1d_bank_727`` and the top layout of ``5dd7b0f`` in
-``build/l1d_top_5dd``). The folder then held 747 MB, most of it SPEF and GDS. In the release run
-``release-b`` (``runs/release.rst``), the views were the last step of
-``make signoff`` on layouts and sign-off runs made in the same command. They
-took about a minute there, and the folder held 763 MB.
+whatever is missing or out of date. The times and sizes below are those of
+1.0, because no run of the target on the revised top is recorded yet. On
+layouts and sign-off runs that already existed, the target took 1 min 43 s
+with ``NUM_CORES=2`` (folder ``build/views_h3``, checkout ``6dff8d4``, on the
+bank layout in ``build/l1d_bank_727`` and the top layout of ``5dd7b0f`` in
+``build/l1d_top_5dd``). The folder then held 747 MB, most of it SPEF and
+GDS. In the release run ``release-b`` (``runs/release.rst``), the views were
+the last step of ``make signoff`` on layouts and sign-off runs made in the
+same command. They took about a minute there, and the folder held 763 MB.
 
 ============  ===============================  ===============================  ======================
 view          file in ``build/views``          source                           made by
@@ -34,11 +43,11 @@ bank SPEF     ``l1d_bank/l1d_bank_ss.spef``,   ``parasitics/SS.spef``, ``TT``,  
 bank SDC      ``l1d_bank/l1d_bank_func.sdc``,  ``constraints/l1d_bank/*.sdc``   ``views``
               ``_shift``, ``_mbist``           on the routed bank
 bank GDS      ``l1d_bank/l1d_bank.gds``        ``l1d_bank_final.gds``           ``l1d_bank_final``
-top GDS       ``l1d_top/l1d_top.gds``          ``6_final.gds``, banks merged    ``l1d_top_gds``
+top GDS       ``l1d_top/l1d_top.gds``          ``6_final.gds``, banks merged    ``l1d_top_rev2_gds``
 top LEF       ``l1d_top/l1d_top.lef``          ``6_final.odb``                  ``views``
 top Liberty   ``l1d_top/l1d_top_ss.lib``,      ``6_final.odb`` and the          ``views``
               ``_tt``, ``_ff``                 top's sign-off SPEF
-top netlist   ``l1d_top/l1d_top.v``            ``6_final.v``                    ``l1d_top_final``
+top netlist   ``l1d_top/l1d_top.v``            ``6_final.v``                    ``l1d_top_rev2_final``
 top SPEF      ``l1d_top/l1d_top_ss.spef``,     ``parasitics/SS.spef``, ``TT``,  ``signoff_top``
               ``_tt``, ``_ff``                 ``FF`` of the top's sign-off
 top SDC       ``l1d_top/l1d_top_func.sdc``,    ``constraints/l1d_top/*.sdc``    ``views``
@@ -46,16 +55,18 @@ top SDC       ``l1d_top/l1d_top_func.sdc``,    ``constraints/l1d_top/*.sdc``    
 ============  ===============================  ===============================  ======================
 
 The bank's sources lie in ``build/l1d_bank`` and the top's in
-``build/l1d_top/orfs/results/asap7/l1d_top/base``. The modes are those that
-the sign-off configurations list, one SDC file each.
+``build/l1d_top_rev2/orfs/results/asap7/l1d_top/base``. For the 1.0 top they
+lie in ``build/l1d_top``, where ``l1d_top_gds`` and ``l1d_top_final`` make
+them. The modes are those that the sign-off configurations list, one SDC file
+each.
 
 Views from sign-off
 ~~~~~~~~~~~~~~~~~~~
 
 The SPEF of both levels is sign-off's own extraction, taken from
-``build/signoff_bank/parasitics`` and ``build/signoff_top/parasitics``. The
-kit's extraction rules hold a single corner, so the three files carry the same
-parasitics under each corner's name. The SDC files are written with the SS
+``build/signoff_bank/parasitics`` and ``build/signoff_top_rev2/parasitics``.
+The kit's extraction rules hold a single corner, so the three files carry the
+same parasitics under each corner's name. The SDC files are written with the SS
 file of the same run. Where a level's sign-off run is missing or older than
 the DEF that it extracts, the target runs that level's sign-off
 (``signoff_bank`` or ``signoff_top``) first. A failing verdict does not stop
@@ -114,12 +125,12 @@ manifest.
 These variables move the views or their sources, for example to collect views
 of an earlier layout.
 
-======================  =======================  ====================================
-variable                default                  holds
-======================  =======================  ====================================
-``VIEWS_DIR``           ``build/views``          the views, logs and manifest
-``VIEWS_BANK``          ``build/l1d_bank``       the bank's build folder
-``VIEWS_TOP``           ``build/l1d_top``        the top's build folder
-``VIEWS_SIGNOFF_BANK``  ``build/signoff_bank``   the bank's sign-off run
-``VIEWS_SIGNOFF_TOP``   ``build/signoff_top``    the top's sign-off run
-======================  =======================  ====================================
+======================  ===========================  ====================================
+variable                default                      holds
+======================  ===========================  ====================================
+``VIEWS_DIR``           ``build/views``              the views, logs and manifest
+``VIEWS_BANK``          ``build/l1d_bank``           the bank's build folder
+``VIEWS_TOP``           ``build/l1d_top_rev2``       the top's build folder
+``VIEWS_SIGNOFF_BANK``  ``build/signoff_bank``       the bank's sign-off run
+``VIEWS_SIGNOFF_TOP``   ``build/signoff_top_rev2``   the top's sign-off run
+======================  ===========================  ====================================
