@@ -55,9 +55,5 @@ ci-early: ci-bank ci-top
 	signoff run signoff/l1d_top.toml --early build/l1d_top/synth/l1d_top.v --out $(CI_OUT)/top_early
 	signoff run signoff/l1d_top_rev2.toml --early build/l1d_top_rev2/synth/l1d_top.v --out $(CI_OUT)/top_rev2_early
 
-# The function checks run beside the flow's chain, whose steps depend on each other. Both read the patched
-# sources of revision 2, which are made first.
-ci:
-	$(MAKE) --no-print-directory l1d_top_rev2_sources
-	$(MAKE) --no-print-directory -j 2 ci-function ci-early
+ci: ci-function ci-bank ci-top ci-early
 	@echo "ci: all steps passed"
