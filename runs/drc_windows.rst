@@ -103,3 +103,35 @@ The top was drawn only by its whole runs (397 of its 1,984 windows, the
 same sample in each). A further draw of the top takes about as long as its
 whole run's DRC (80 minutes on eleven cores), and none was run. The windows
 not drawn at either level are not checked for DRC.
+
+Draws on the revised top
+------------------------
+
+The ECO of revision 2 placed new cells and rerouted nets in 99 of the top's
+1,984 windows (``make l1d_top_rev2_windows``: ``scripts/eco_windows.py``
+maps the new cells and the routed segments of the rerouted nets, listed by the
+ECO stage, onto the windows). ``make drc_rev2_probe`` started a drc run for
+each seed and stopped it once its windows were clipped, before the deck ran,
+and counted the changed windows among them: seeds 1 to 8 drew 41 to 49 of
+them, and together with the whole run's default draw (50) seed 7 reached the
+most (67). Seed 7 was then drawn in full on the layout of ``rev2-final``
+(commit ``afe3b3f``) with ``signoff run signoff/l1d_top_rev2.toml --only drc
+--seed 7 -j 11 --out build/drc_top_rev2_seed7``.
+
+=========================  =========  ==========  ==========  =======
+run                        seed       windows     changed     result
+=========================  =========  ==========  ==========  =======
+``rev2-final``             default    397         50          PASS
+``drc_top_rev2_seed7``     7          397         48          PASS
+=========================  =========  ==========  ==========  =======
+
+The two draws cover 67 of the 99 changed windows and 548 of the 1,984
+(``make drc_rev2_windows``). The 32 changed windows not drawn are not checked
+for DRC:
+
+::
+
+   31,0 36,0 23,1 25,1 26,1 27,1 28,1 29,1 32,1 33,1
+   34,1 35,1 37,1 38,1 39,1 40,1 41,1 42,1 43,1 38,2
+   2,4 3,4 4,4 2,5 2,6 2,7 2,8 2,9 2,10 2,11
+   3,12 4,19

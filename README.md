@@ -52,7 +52,7 @@ sign-off reports are in `runs/signoff_excerpts.rst`.
 | top IR drop, from the bumps | at most 1.6% | 0.61% VDD, 0.60% VSS | `rev2-final` (`afe3b3f`) |
 | IR drop of both levels together | at most 2.4% | 1.11% VDD, 1.15% VSS | `targets-rev2` (`afe3b3f`) |
 | power at the workload, TT | recorded | 321.8 mW (301.2 mW in the eight banks, 37.6 mW a bank alone) | `rev2-final` (`afe3b3f`), `release-b` `signoff_bank` |
-| DRC, LVS, router violations | clean | clean at both levels; DRC draws 113 of the bank's 143 windows, 397 of the top's 1,984 and 50 of the 99 windows that the ECO changed | `release-b` `signoff_bank`, `rev2-final`; bank draws in `runs/drc_windows.rst` |
+| DRC, LVS, router violations | clean | clean at both levels; DRC draws 113 of the bank's 143 windows, 548 of the revised top's 1,984 and 67 of the 99 windows that the ECO changed | `release-b` `signoff_bank`, `rev2-final` and a seed-7 draw on it (`afe3b3f`); draws in `runs/drc_windows.rst` |
 | ECO cells added, removed and resized (goal) | at most 1% of the top (480) | 223 added, 0 removed, 0 resized (0.46%) | `rev2-final` goals, `[frozen]` (`afe3b3f`) |
 | cells of 1.0 moved by the ECO (goal) | none but resized ones | 0 | `rev2-final` goals (`afe3b3f`) |
 | `[frozen]` against the routed 1.0 top | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 unchanged | 11 of 11, the 35 new flops excepted as new clock sinks | `rev2-final` (`afe3b3f`) |
@@ -97,9 +97,11 @@ Open, or not checked:
   about 8 minutes.
 - DRC: the sign-off DRC of ASAP7 checks a random sample of 10 um windows.
   The bank's whole run and 26 further draws checked 113 of its 143
-  windows, and the revised top's whole run 397 of its 1,984, 50 of them
-  among the 99 windows that hold the ECO's new cells and rerouted wires
-  (`runs/drc_windows.rst`). The rest is not checked.
+  windows, and the revised top's whole run and a further draw with seed 7,
+  chosen by reading the seeds' samples ahead, 548 of its 1,984, 67 of them
+  among the 99 windows that hold the ECO's new cells and rerouted wires. The
+  32 changed windows not drawn are listed in `runs/drc_windows.rst`. The rest
+  is not checked.
 - LVS: ASAP7 has no LVS deck. The LVS check traces metal and vias to the
   cells' pins and extracts no device.
 - SRAM timing: the macros have a typical view only, used at every corner
