@@ -251,6 +251,7 @@ At power-up, bring the block out of reset as follows.
 1. Start ``clk``, ``hclk`` and ``tck``, assert ``rst_n``, ``hresetn`` and
    ``trst_n``, and hold ``test_mode`` and ``scan_en`` at 0. The testbench and
    the gate-level reset run hold all three resets for 24 ``clk`` cycles.
+   ``tck`` may stay stopped, since ``trst_n`` resets the TAP without it.
 2. Release the resets in any order. ``rst_n`` and ``trst_n`` may rise at any
    time, and ``hresetn`` rises synchronously to ``hclk``.
 3. After ``rst_n`` rises, the core domain leaves reset two ``clk`` edges later
@@ -258,9 +259,10 @@ At power-up, bring the block out of reset as follows.
    cycles. ``l2_link_up`` rises when the sweep ends, 261 ``clk`` cycles after
    release in the gate-level reset run on the 1.0 netlist (run
    ``gate-final``).
-4. The core ports become ready with the link. From the cycle after the link
-   rises, the cache returns its 4 probe and 8 fill credits, one per cycle, and
-   the L2 returns its request and writeback credits.
+4. The core ports become ready one cycle after the link rises. From the
+   second cycle in which ``l2_link_up`` is high, the cache returns its 4 probe
+   and 8 fill credits, one per cycle, and the L2 returns its request and
+   writeback credits.
 5. The AHB-Lite slave takes a transfer in the first ``hclk`` cycle after
    ``hresetn`` rises. Registers of the core domain answer ERROR until STATUS
    bit 0 (the link) reads 1.
@@ -287,10 +289,10 @@ The core must keep these rules.
 The L2 must keep these rules.
 
 * Credits. The cache returns 4 probe and 8 fill credits, one per cycle,
-  starting in the cycle after ``l2_link_up`` rises. The L2 returns 1 to 15
-  request credits and 1 to 15 writeback credits in the same way, and then one
-  credit for each beat that it takes out of its input queue. Send nothing
-  before the credits for it have arrived.
+  starting in the second cycle in which ``l2_link_up`` is high. The L2
+  returns 1 to 15 request credits and 1 to 15 writeback credits in the same
+  way, and then one credit for each beat that it takes out of its input queue.
+  Send nothing before the credits for it have arrived.
 * Writebacks. Take writeback beats without waiting for any later message
   from the cache, because a probe answer can wait behind a WbData. Accept
   WbData and PrbData for a line granted E, which becomes M at its first store
@@ -449,7 +451,9 @@ valids and macro 9 the miss records. You run it from the TAP as follows.
    rises again, as after a reset.
 
 The result stays until the next start or the next core reset. The AHB-Lite
-registers give it too.
+registers give it too. Take the result of a run from MBIST_STAT or
+MBIST_RESULT, which are read whole. The STATUS bits cross one by one, so bits
+that change at the same edge can disagree within one read of STATUS.
 
 ==========  ==========  ======================  ==============
 field       MBIST_STAT  MBIST_RESULT (0x008)    STATUS (0x004)

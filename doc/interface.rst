@@ -86,8 +86,9 @@ core_ldp_resp_id          out  8      ``{bank, set}``, valid with a miss
 ========================  ===  =====  ========================================
 
 ``core_ldp_ready`` comes from a register. It is low while the core domain is
-in reset, while any bank sweeps and while MBIST runs, and high otherwise: a
-load that cannot be served is answered with replay, never held.
+in reset, while any bank sweeps and while MBIST runs, and high otherwise. When
+a sweep ends it rises one cycle after ``l2_link_up``. A load that cannot be
+served is answered with replay, never held.
 
 Every accepted load gets exactly one response, in order and at a fixed
 latency. A load accepted at edge 0 has its response sampled by the core at
@@ -133,21 +134,22 @@ port                   dir  width  function
 core_st_valid          in   1      store request
 core_st_addr           in   46     byte address; a[2:0] are not used
 core_st_data           in   64     the word, aligned
-core_st_mask           in   8      bytes to write; a zero mask is accepted
-                                   and writes nothing
+core_st_mask           in   8      bytes to write; a zero mask is accepted,
+                                   changes no line and sends no request
 core_st_ready          out  1      the port takes a store at this edge
 core_st_drained        out  1      no store is buffered and no line is
                                    pending
 =====================  ===  =====  ==========================================
 
 ``core_st_ready`` comes from a register. It is low in reset, during a sweep or
-MBIST, and while the store input queue cannot take another store. Accepted
-stores are never lost or answered: a store is performed (written to its line)
-within a bounded time, and a later load of the same word sees it. Stores to
-one line are performed in the order accepted. Stores to different lines may
-become visible to the L2 in any order. Fences use ``core_st_drained``, which
-comes from a register and is high only when every accepted store has been
-performed and no line is pending.
+MBIST, and while the store input queue cannot take another store. When a
+sweep ends it rises one cycle after ``l2_link_up``. Accepted stores are never
+lost or answered: a store is performed (written to its line) within a bounded
+time, and a later load of the same word sees it. Stores to one line are
+performed in the order accepted. Stores to different lines may become visible
+to the L2 in any order. Fences use ``core_st_drained``, which comes from a
+register and is high only when every accepted store has been performed and no
+line is pending.
 
 L2 channels
 ~~~~~~~~~~~
@@ -177,7 +179,8 @@ l2_fill_data           in   256    beat data
 l2_fill_credit         out  1      credit to the L2
 l2_wb_valid            out  1      writeback channel beat
 l2_wb_kind             out  2      0 WbData, 1 PrbAck, 2 PrbData, 3 FillAck
-l2_wb_addr             out  40     line address
+l2_wb_addr             out  40     line address, with FillAck the filled
+                                   line
 l2_wb_id               out  8      id, with FillAck
 l2_wb_last             out  1      last beat (1 on PrbAck and FillAck)
 l2_wb_data             out  256    beat data (zero on PrbAck and FillAck)
@@ -203,9 +206,9 @@ sweep after it. When it falls, the L2 must:
 
 The cache discards credits and ignores messages while the link is low. When
 the link rises, each side issues its initial credits again: the cache returns
-4 probe credits and 8 fill credits, one on each cycle, starting in the cycle
-after ``l2_link_up`` rises. The L2 returns as many request and writeback
-credits as it has room for (1 to 15 of each).
+4 probe credits and 8 fill credits, one on each cycle, starting in the second
+cycle in which ``l2_link_up`` is high. The L2 returns as many request and
+writeback credits as it has room for (1 to 15 of each).
 
 Protocol seen at the L2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +223,8 @@ Protocol seen at the L2
 - A probe is answered on the writeback channel: PrbData (two beats, the
   line's data) when the line is modified, PrbAck otherwise. PrbInv leaves the
   line invalid. PrbShared leaves a valid line shared. A pending line keeps its
-  stored bytes and its request under either probe.
+  stored bytes and its request under either probe. Answers to probes of
+  different lines may leave in any order.
 - The writeback channel is in order. A modified line that is evicted is sent
   as WbData. A probe that meets a line being evicted is answered only after
   the line's WbData has been sent, so the PrbAck follows the data.
@@ -296,6 +300,8 @@ ERROR response. An access to a core-domain register while the core domain is
 in reset gets an ERROR response too, and so does one that is in progress when
 the core domain enters reset. The core domain counts as in reset from the
 assertion of ``rst_n`` until ``l2_link_up`` is high again, as STATUS shows it.
+Core-domain registers also answer ERROR while the banks sweep after an MBIST
+run.
 
 ======  ==============  ====  ====  =========================================
 offset  register        dom.  acc.  contents
@@ -333,7 +339,11 @@ store input queue and the bank credits is counted. A cycle that ends at edge
 ``e`` is added to STORES.
 
 STATUS bits are synchronized from the core domain one by one, so the register
-can be read at any time:
+can be read at any time. Because each bit crosses on its own, bits that change
+at one ``clk`` edge can disagree within one read. Running and refused change
+together when a start is refused as MBIST takes the macros, and running and
+done at the end of a run, so one read can look like a finished run that
+passed.
 
 ===  ==================================================================
 bit  meaning
@@ -395,10 +405,12 @@ MBIST runs March C- on one macro, or on all 80 at once, with solid data
 backgrounds (all zeros, all ones):
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
 A run on all macros steps through 256 addresses, and a 32-word macro takes
-part only at addresses 0 to 31.
+part only at addresses 0 to 31. A run on one 32-word macro steps through its
+32 addresses only.
 
 A run performs ten operations at each address, so a run on all macros takes
-about 2,600 ``clk`` cycles, and the sweep after it 256 more.
+about 2,600 ``clk`` cycles and a run on one 32-word macro about 350, and the
+sweep after either takes 256 more.
 
 A start is refused, and MBIST_STAT reports refused, unless every bank has had
 no line allocated and no miss outstanding since its last sweep, the link is
@@ -406,7 +418,8 @@ up, and no run is in progress. A start with bit 1 clear and a macro number of
 80 or more enables no macro: it steps through the addresses and ends with no
 fault. A refused start leaves the last run's result (done, fail, macro,
 address) as it was and does not disturb a run in progress. The next accepted
-start clears refused.
+start clears refused. A start that reaches the controller during a core reset
+is refused when the reset ends.
 
 When a start is accepted the core ports close first. The TAP's request
 crosses into the core domain, so the ports close within 10 ``clk`` cycles of
@@ -431,13 +444,15 @@ rst_n      The whole core domain resets: both hubs, every bank, the MBIST
            ``core_st_drained`` fall at the first ``clk`` edge after assertion.
            Every line is lost, modified ones too (see link reset). After
            release, two ``clk`` edges of synchronizer and the 256-cycle sweep
-           pass, then the link rises and the core ports become ready. AHB reads
-           of core-domain registers get ERROR meanwhile; the TAP is unaffected,
-           but an MBIST run in progress is abandoned and its result cleared.
+           pass, then the link rises, and the core ports become ready one
+           cycle later. AHB reads of core-domain registers get ERROR
+           meanwhile; the TAP is unaffected, but an MBIST run in progress is
+           abandoned and its result cleared.
 hresetn    The AHB-Lite slave resets. ``ahb_hreadyout`` is high and
            ``ahb_hresp`` is OKAY during reset. A transfer in the first
            ``hclk`` cycle after release is taken. The cache and the counters
-           are not affected.
+           are not affected, but a CONTROL write in progress when
+           ``hresetn`` is asserted may or may not clear the counters.
 trst_n     The TAP resets to Test-Logic-Reset. An MBIST run in progress goes
            on, and its result can be read after the TAP leaves reset.
 =========  ===================================================================

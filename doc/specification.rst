@@ -30,8 +30,10 @@ identifier (id) ``{bank, set}`` names a set of a bank, and because a set has at
 most one outstanding miss it also names that miss.
 
 The cache takes two loads and one store in every cycle in which they go to
-three different banks. A fill merge holds its bank for 16 cycles, so the eight
-banks together take one fill beat per cycle.
+three different banks, but a load of such a cycle still replays when a store
+accepted earlier takes its bank's macros. The required 3.0 accesses per cycle
+are measured on the peak workload. A fill merge holds its bank for 16 cycles,
+so the eight banks together take one fill beat per cycle.
 
 Memories
 ~~~~~~~~
@@ -779,9 +781,10 @@ arrives from a top register and each output goes to one, across at most about
 480 um of wire, so a bank port gets the register's clock-to-output and that
 wire's delay, and the rest of the cycle belongs to the bank. The bank budgets
 page derives the split: every bank input may arrive up to 600 ps after the
-clock edge, and every output must leave at least 640 ps before the next one,
-both counted from the mean clock arrival at the bank's registers, which leaves the bank 541 ps for an input and 501 ps for an
-output after the 35 ps of uncertainty.
+clock edge, and every output must leave at least 760 ps before the next one,
+both counted from the mean clock arrival at the bank's registers, which leaves
+the bank 541 ps for an input and 381 ps for an output after the 35 ps of
+uncertainty.
 
 Protocol models
 ---------------
