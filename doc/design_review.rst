@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by reviewers who had no part in it. Each finding below was shown
 with a failing case. The DR rows come from the first review of the plan, and
 the R2 rows from a second review of the changed plan. The ECO rows come from a
-review of the plan for revision 2, made as an ECO on the released 1.0 top. Every fix is written
+review of the plan for revision 2, made as an ECO on the released 1.0 top, and
+from a review of the bank ECO's change to the fill merge. Every fix is written
 into the specification, and no requirement was eased. A covering run marked
 planned does not exist yet.
 
@@ -230,8 +231,23 @@ planned does not exist yet.
      - A bank fix gets a bank ECO of its own, which the top's ECO then reads
        as its level below.
      - ``test=fillack_order`` and the bank's ``test=fillack_then_request`` on
-       the frozen RTL both pass, so the bank is unchanged and no bank ECO was
-       made.
+       the frozen RTL both pass, so the FillAck ordering needs no bank ECO.
+   * - ECO-06
+     - high
+     - Two merges end while no writeback message can leave, so the first
+       FillAck and the second merge's end wait. The third merge, of a line
+       with a stored word 7, holds at the write of its last word and writes
+       it again every cycle from the macro outputs. Its first write cleared
+       the valid bits, so from the third cycle the fill word overwrites the
+       stored bytes and the store is lost.
+     - The merge holds at the read of its last word while the end record
+       waits, so each word is written once (rule 3). A merge that meets a
+       waiting end record costs one or two cycles more. Built as a bank ECO on
+       the routed 1.0 bank, three cells at the D pin of ``u_merge.count[0]``,
+       which the revised top reads as its level below.
+     - ``test=merge_hold`` in the ``races`` run and in the bank-alone
+       testbench, which fail on the 1.0 bank. The bank ECO's whole run
+       (``equiv``, ``rtl``, ``[frozen]`` and the planted 1.0 merge).
 
 The directed cases named above are part of the ``test=races`` run. The models
 are the message model and the pipeline model, which ``make model`` runs. The

@@ -101,7 +101,9 @@ The protocol follows these rules.
    stored the line becomes S. On an S grant to a line with stored bytes (the
    upgrade flag is set) the line stays P with its valid bits, and a GetM
    follows the FillAck. A GetM is always granted M. The bank sends FillAck
-   when the merge ends.
+   when the merge ends. Each word is read and then written once. A merge
+   whose end must wait for an earlier merge's end to leave holds at the read
+   of its last word, never at a write.
 4. The L2 must send no probe for a line between its fill and the FillAck,
    because the probe and fill channels are not ordered with each other. When
    ``l2_link_up`` falls, the L2 must also drop the cache from its directory,

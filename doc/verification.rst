@@ -925,3 +925,67 @@ link rise, because of the status synchronizer, and one was seen each time.
 The bench's own checks that stalls occurred and that the store waited, and
 the IDCODE check after ``trst_n`` in ``store_stalls_resets``, were not seen
 to fail. The same IDCODE check in ``revision`` was.
+
+Bank ECO
+--------
+
+The bank ECO's testbench is the one of revision 2 with the patch
+``eco/l1d_bank_eco_tb.patch``, which make applies to the same copy after the
+RTL patches. It adds the case ``merge_hold`` to the top's testbench, run at
+the end of the ``races`` run from a core reset and alone by name, and a case
+of the same name to the bank-alone testbench.
+
+``merge_hold`` makes three fills merge back to back in one bank while no
+writeback message can leave, so that the first FillAck waits, the second
+merge's end waits for the FillAck slot, and the third merge, that of a line
+with a stored word, reaches its last word with nowhere to end. In the top's
+testbench, four lines of set 17 are made M, the fills of two load misses to
+other sets are held, the writeback credits are held back and spent on
+PrbAcks, with four more PrbAcks to fill the east hub, which takes two beats
+without a credit, and a whole-word store to a new line of set 17 sends its M
+victim to the writeback buffer. The L2 model then sends the three fills (E,
+M with a gap between its beats, and the stored line's M) and returns the
+credits 200 cycles later. The case loads the stored word and another word,
+checks ``core_st_drained``, and probes the line out to check the stored word
+in its PrbData. It runs three rounds:
+
+==================  ========================================================  ============================
+round               what it does and checks                                   on the 1.0 bank
+==================  ========================================================  ============================
+word 7, bank 5      the stored word is the merge's last                       fails: the load and the
+                                                                              PrbData carry the fill word
+word 3, bank 2      the stored word is not the last                           passes
+S grant, bank 6     word 7 stored while the line waits on a GetS, granted S,  passes
+                    so the merge keeps the valid bits; one GetM follows
+==================  ========================================================  ============================
+
+Every round also checks that the three FillAcks leave only after the credits
+return. The bank-alone case fills four lines back to back with ``wb_ready``
+low, so that the first FillAck waits on the port, the second in the FillAck
+slot and the third merge end in the end record, and the fourth merge is that
+of a line with a stored word 7, with a round for word 3 as a control.
+
+On the 1.0 bank both cases fail on word 7, at staging depths 12 and 8, with
+the fill word in place of the stored one:
+
+::
+
+   ERROR 1109.556 ns (edge 943): merge_hold word 7: load of word 7 of 000010418d returned
+     6336c60ed28fe632, expected the stored b81a390cd950a46f (the fill word is 6336c60ed28fe632)
+   ERROR 582.808 ns: merge_hold: word 7 of set 14 is f111000e00000007, expected the stored
+     c0de000b5a5a0007 (the fill word is f111000e00000007)
+
+On the patched bank both pass, with ``merge_hold_fill_span 8`` (cycles from
+the first fill beat of the three to the last) and ``merge_hold_fillack_wait
+217`` (cycles from the stored line's last fill beat to its FillAck). The
+twelve runs pass on the patched RTL with the figures of revision 2. The bank
+ECO's sign-off configuration plants the 1.0 merge in the patched copy
+(``tests/faults/merge_hold_dropped.patch``) and requires the bench to fail.
+
+The case has three weaknesses. The top's testbench sees only the ports, so a
+merge that waits in the end record and one held at its last word look the
+same to its FillAck check. The top's case relies on the east hub holding no
+more than about three writeback beats, and a deeper hub would let it pass on
+a faulty bank, which the bank-alone case does not depend on. The S grant
+round passes on the 1.0 bank as well, so it guards only the valid bits of the
+patched merge. The cases ran on the RTL in Verilator, not at gate level.

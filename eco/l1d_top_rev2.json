@@ -7,18 +7,18 @@
   "rtl/lib/l1d_sram_256x64.v",
   "rtl/lib/l1d_sram_32x46.v",
   "rtl/lib/l1d_sync.v",
-  "rtl/bank/l1d_bank.v",
-  "rtl/bank/l1d_bank_fill_buffer.v",
-  "rtl/bank/l1d_bank_mbist.v",
-  "rtl/bank/l1d_bank_merge.v",
-  "rtl/bank/l1d_bank_miss.v",
-  "rtl/bank/l1d_bank_pipeline.v",
-  "rtl/bank/l1d_bank_plru.v",
-  "rtl/bank/l1d_bank_probe.v",
-  "rtl/bank/l1d_bank_store_queue.v",
-  "rtl/bank/l1d_bank_sweep.v",
-  "rtl/bank/l1d_bank_wake.v",
-  "rtl/bank/l1d_bank_writeback.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_fill_buffer.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_mbist.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_merge.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_miss.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_pipeline.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_plru.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_probe.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_store_queue.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_sweep.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_wake.v",
+  "build/l1d_top_rev2/src/rtl/bank/l1d_bank_writeback.v",
   "build/l1d_top_rev2/src/rtl/top/l1d_ahb_slave.v",
   "build/l1d_top_rev2/src/rtl/top/l1d_east_channel_queue.v",
   "build/l1d_top_rev2/src/rtl/top/l1d_east_credit_issue.v",

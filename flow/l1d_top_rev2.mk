@@ -4,7 +4,9 @@ include tools/l1d_top_rev2.mk
 
 L1D_REV2_BUILD ?= build/l1d_top_rev2
 L1D_REV2_SOURCES := $(L1D_REV2_BUILD)/src
-L1D_REV2_PATCHES := eco/l1d_top_rev2_rtl.patch $(wildcard eco/l1d_top_rev2_tb.patch) eco/l1d_top_rev2_gate_tb.patch
+# Revision 2's patches, then those of the bank ECO, which the revised top reads as its level below
+L1D_REV2_PATCHES := eco/l1d_top_rev2_rtl.patch $(wildcard eco/l1d_top_rev2_tb.patch) eco/l1d_top_rev2_gate_tb.patch \
+	eco/l1d_bank_eco_rtl.patch $(wildcard eco/l1d_bank_eco_tb.patch)
 L1D_REV2_NETLIST := $(L1D_REV2_BUILD)/synth/l1d_top.v
 L1D_REV2_RTL = $(addprefix $(L1D_REV2_SOURCES)/,$(L1D_TOP_RTL))
 L1D_REV2_PATCH_RTL := $(sort $(wildcard eco/patch/*.v))
@@ -95,13 +97,17 @@ $(L1D_REV2_FINAL_DEF): $(L1D_REV2_BUILD)/stamps/final
 
 l1d_top_rev2_final: $(L1D_REV2_FINAL_DEF)
 
-$(L1D_REV2_BUILD)/stamps/gds: l1d_top_force | $(L1D_REV2_FINAL_DEF)
-	@$(call l1d_top_stamp,$(L1D_REV2_FINAL_DEF) $(L1D_BANK_GDS) $(L1D_TOP_ROUTING_SETTINGS),)
+# The banks merged into the GDS are those of the bank ECO, whose abstract is the 1.0 bank's
+L1D_REV2_BANK_GDS = $(abspath $(BANK_ECO_GDS))
+
+$(L1D_REV2_BUILD)/stamps/gds: l1d_top_force | $(L1D_REV2_FINAL_DEF) $(BANK_ECO_GDS)
+	@$(call l1d_top_stamp,$(L1D_REV2_FINAL_DEF) $(L1D_REV2_BANK_GDS) $(L1D_TOP_ROUTING_SETTINGS),)
 
 $(L1D_REV2_GDS): $(L1D_REV2_BUILD)/stamps/gds
 	@echo "l1d_top revision 2: GDS, log in $(L1D_REV2_BUILD)/gds.log"
 	rm -f $(L1D_REV2_WORK)/objects/asap7/l1d_top/base/klayout.lyt
-	$(L1D_REV2_ORFS) do-gds > $(L1D_REV2_BUILD)/gds.log 2>&1 || { tail -30 $(L1D_REV2_BUILD)/gds.log; exit 1; }
+	$(L1D_REV2_ORFS) L1D_BANK_GDS=$(L1D_REV2_BANK_GDS) do-gds > $(L1D_REV2_BUILD)/gds.log 2>&1 \
+		|| { tail -30 $(L1D_REV2_BUILD)/gds.log; exit 1; }
 
 l1d_top_rev2_gds: $(L1D_REV2_GDS)
 

@@ -5,6 +5,10 @@ include tools/tools.mk
 PYTHON ?= python3
 SIGNOFF_BANK_OUT ?= build/signoff_bank
 
+# The bank that sign-off judges: the bank ECO on the routed 1.0 bank, whose patched RTL the revised top also reads.
+# The 1.0 bank is still signed off with SIGNOFF_BANK_CONFIG=signoff/l1d_bank.toml.
+SIGNOFF_BANK_CONFIG ?= signoff/l1d_bank_eco.toml
+
 # The top that sign-off judges: revision 2, the ECO on the routed 1.0 top. The 1.0 top is still signed off with
 # SIGNOFF_TOP_CONFIG=signoff/l1d_top.toml SIGNOFF_TOP_OUT=build/signoff_top.
 SIGNOFF_TOP_CONFIG ?= signoff/l1d_top_rev2.toml
@@ -12,19 +16,22 @@ SIGNOFF_TOP_OUT ?= build/signoff_top_rev2
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# Final targets of the layout flows and the gate-level simulations, run by name. The bank's give its GDS, the DEF
-# and netlist that sign-off reads and the abstract from the routed bank; the top's give its merged GDS, the
-# bump feed points and the flow's own timing on sign-off's extraction, which must not miss. The revised top's
+# Final targets of the layout flows and the gate-level simulations, run by name. The bank's give the 1.0 bank, the
+# patched sources and the bank ECO's GDS, DEF, netlist and abstract, which sign-off reads. The top's give its merged
+# GDS, the bump feed points and the flow's own timing on sign-off's extraction, which must not miss. The revised top's
 # sign-off also reads the patched RTL and testbench and the patched RTL's synthesis (the reference of equivalence),
 # and the gate-level simulations read the patched gate benches.
-SIGNOFF_BANK_LAYOUT ?= l1d_bank_final l1d_bank_final_def l1d_bank_abstract
+SIGNOFF_BANK_LAYOUT ?= l1d_bank_final l1d_bank_final_def l1d_bank_abstract l1d_top_rev2_sources l1d_bank_eco_synth \
+	l1d_bank_eco_final l1d_bank_eco_abstract
 SIGNOFF_TOP_LAYOUT ?= l1d_top_gds l1d_top_bumps l1d_top_rev2_sources l1d_top_rev2_synth l1d_top_rev2_gds \
 	l1d_top_rev2_timing
 SIGNOFF_GATE_SIMS ?= gate_scan_bank gate_scan_top gate_reset_top gate_mbist_one gate_mbist_all gate_store_stalls
 
-# Gate-level simulations and views of the revised top
+# Gate-level simulations and views of the bank ECO and the revised top
+GATE_BANK_FINAL ?= build/l1d_bank_eco/orfs/results/asap7/l1d_bank/base/6_final.v
 GATE_TOP_FINAL ?= $(L1D_REV2_RESULTS)/6_final.v
 GATE_TB ?= $(L1D_REV2_SOURCES)/tb/gate
+VIEWS_BANK ?= build/l1d_bank_eco
 VIEWS_TOP ?= $(L1D_REV2_BUILD)
 
 .PHONY: signoff signoff_bank signoff_top signoff_record flat_timing signoff_targets signoff_targets_bad signoff_force
@@ -36,7 +43,7 @@ signoff_force:
 SIGNOFF_FLAGS ?=
 
 signoff_bank:
-	signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BANK_OUT)
+	signoff run $(SIGNOFF_BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BANK_OUT)
 
 signoff_top:
 	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
@@ -138,7 +145,7 @@ flat_timing_bad: $(FLAT_SEQ_LIBS)
 # over the bank's abstract, and both flat
 CLOCK_OUT ?= build/clock_report
 CLOCK_LEVELS := bank top flat
-CLOCK_BANK_ABSTRACT ?= build/l1d_bank/abstract
+CLOCK_BANK_ABSTRACT ?= build/l1d_bank_eco/abstract
 CLOCK_RESULTS := $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(CLOCK_OUT)/$(level)_$(corner).csv))
 
 # Run one level at one corner: $(call clock_session,LEVEL,CORNER,OUT,BANK_NETLIST,BANK_SPEF)

@@ -1,4 +1,5 @@
-# Revision 2 of the top: the ECO on the routed 1.0 top (flow/l1d_top_rev2/eco.tcl), with the same locked limits
+# Revision 2 of the top: the ECO on the routed 1.0 top (flow/l1d_top_rev2/eco.tcl), with the same locked limits,
+# over the banks of the bank ECO
 # The bump feed points are those of 1.0, whose grid the ECO keeps (make -f flow/l1d_top.mk l1d_top_bumps)
 include = ["signoff/l1d_top.limits.toml", "signoff/l1d_top_bumps.toml"]
 design = "eco/l1d_top_rev2.json"
@@ -46,12 +47,13 @@ sdc = ["constraints/l1d_top/mbist.sdc"]
 # Each mode file sets clk_period, hclk_period and scan_value and sources constraints/l1d_top/l1d_top.sdc
 # (relative to the project root), which sources /opt/signoff/sdc.tcl for at_mean_arrival.
 
-# The bank, hardened once and placed eight times
+# The bank, hardened once and placed eight times: the bank ECO on the routed 1.0 bank, whose LEF abstract is the
+# 1.0 bank's (signoff/l1d_bank_eco.toml, run into build/signoff_bank)
 [[macro]]
 name = "l1d_bank"
-lef = "build/l1d_bank/abstract/l1d_bank.lef"
-lib = { slow = "build/l1d_bank/abstract/l1d_bank_ss.lib", typical = "build/l1d_bank/abstract/l1d_bank_tt.lib", fast = "build/l1d_bank/abstract/l1d_bank_ff.lib" }
-gds = "build/l1d_bank/orfs/results/asap7/l1d_bank/base/6_final.gds"
+lef = "build/l1d_bank_eco/abstract/l1d_bank.lef"
+lib = { slow = "build/l1d_bank_eco/abstract/l1d_bank_ss.lib", typical = "build/l1d_bank_eco/abstract/l1d_bank_tt.lib", fast = "build/l1d_bank_eco/abstract/l1d_bank_ff.lib" }
+gds = "build/l1d_bank_eco/l1d_bank_final.gds"
 report = "build/signoff_bank/report.json"
 
 # Scan flops are swapped in after the floorplan and stitched after the first global placement

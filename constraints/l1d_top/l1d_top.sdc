@@ -93,10 +93,10 @@ set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Asynchronous resets
-# rst_n is asserted without a clock into the core reset synchronizer. The synchronizer's test mode multiplexer is
-# built with a consensus term, which leaves the timer an arc from rst_n to every synchronous reset of the core domain
-# even with test_mode held at 0. Bound that wire to one core period and drop hold, because the synchronizer takes
-# care of the release in functional use.
+# rst_n is asserted without a clock into the core reset synchronizer and clears both its stages at once. The
+# second stage drives every synchronous reset of the core domain, so the timer sees an arc from rst_n through that
+# stage's asynchronous clear to each of them, even with test_mode held at 0. Bound that arc to one core period and
+# drop hold, because the synchronizer takes care of the release in functional use.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
