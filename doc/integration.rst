@@ -9,7 +9,7 @@ channels, and the south strip with the AHB-Lite registers, the MBIST
 controller, the IEEE 1149.1 TAP and the reset synchronizers. You place it once
 per core as a hard macro. Its outline is 617.328 x 317.79 um
 (run ``signoff_top`` of commit ``fd98d42``). The block that you integrate is
-revision 2 (release 1.1).
+release 1.2, the top of revision 2 over the banks of the bank ECO.
 
 The ports and registers, and what is seen at them, are specified in the
 interface specification (``doc/interface.rst``), which also gives the rule of
@@ -51,6 +51,19 @@ flat slew slack, SS and FF      +26.0, +28.1 ps      +25.9, +28.1 ps      ``flat
 
 On the revised netlist, a gate-level run read STORE_STALLS as 383 after 383
 stall cycles that its testbench counted (run ``gate-rev2``).
+
+Bank ECO
+--------
+
+Release 1.2 mends the banks' fill merge, which lost a store to the last word
+of a line when three fills merged back to back while no writeback message
+could leave. It is an ECO on the routed bank of 1.0: three cells beside the
+merge count and nine rerouted nets, with the bank's pins, outline, placement,
+clock tree and LEF abstract unchanged. Nothing changes at the ports but the
+stored word that now survives, and ID and IDCODE stay those of revision 2.
+The bank's timing, power and IR figures in this guide are those of the 1.0
+bank, which the bank ECO's whole run equals (run ``bank-eco``,
+``runs/l1d_bank_eco.rst``).
 
 Views
 -----

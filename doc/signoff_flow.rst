@@ -10,11 +10,15 @@ that the command does not measure, and the gate-level simulations of the
 final netlists. ``make signoff`` runs all of them after rebuilding both
 levels to GDS.
 
-The top that ``make signoff`` judges is revision 2 (release 1.1). Make
-rebuilds the 1.0 bank and top from the checkout, since the RTL, constraints
-and scripts of 1.0 are unchanged, and the ECO stage then builds the revised
-top on the routed 1.0 top. The bank and the revised top are signed off, the
-top with ``signoff/l1d_top_rev2.toml`` into ``build/signoff_top_rev2``
+The levels that ``make signoff`` judges are those of release 1.2: the bank
+ECO and the revised top of revision 2 over it. Make rebuilds the 1.0 bank and
+top from the checkout, since the RTL, constraints and scripts of 1.0 are
+unchanged. The bank ECO's stage then builds the patched bank on the routed
+1.0 bank, and revision 2's stage builds the revised top on the routed 1.0
+top, whose GDS merges the patched bank. The bank ECO is signed off with
+``signoff/l1d_bank_eco.toml`` into ``build/signoff_bank``
+(``SIGNOFF_BANK_CONFIG`` and ``SIGNOFF_BANK_OUT``), and the revised top with
+``signoff/l1d_top_rev2.toml`` into ``build/signoff_top_rev2``
 (``SIGNOFF_TOP_CONFIG`` and ``SIGNOFF_TOP_OUT``).
 
 Running it
@@ -33,10 +37,15 @@ the last line names every step that failed.
 step                 what runs
 ===================  ==========================================================
 bank layout          ``l1d_bank_final``, ``l1d_bank_final_def`` and
-                     ``l1d_bank_abstract``: the bank to GDS, the DEF and
-                     netlist that sign-off reads, and the abstract from the
-                     routed bank (``SIGNOFF_BANK_LAYOUT``)
-``signoff_bank``     ``signoff run signoff/l1d_bank.toml`` into
+                     ``l1d_bank_abstract``: the 1.0 bank to GDS and its
+                     abstract; ``l1d_top_rev2_sources``: the patched RTL and
+                     testbenches of revision 2 and the bank ECO;
+                     ``l1d_bank_eco_synth``, ``l1d_bank_eco_final`` and
+                     ``l1d_bank_eco_abstract``: the patched bank's synthesis
+                     (the reference of equivalence), the ECO stage to the
+                     patched bank's GDS, the DEF and netlist that sign-off
+                     reads, and its abstract (``SIGNOFF_BANK_LAYOUT``)
+``signoff_bank``     ``signoff run signoff/l1d_bank_eco.toml`` into
                      ``build/signoff_bank``, started as soon as the bank is
                      built and run beside the top's layout
 top layout           ``l1d_top_gds``, ``l1d_top_bumps``,
@@ -46,9 +55,9 @@ top layout           ``l1d_top_gds``, ``l1d_top_bumps``,
                      patched RTL and testbenches and the patched RTL's
                      synthesis (which the revised top's sign-off and the
                      gate-level simulations read), then the ECO stage to the
-                     revised top's merged GDS, and the flow's own timing of
-                     the revised top at SS and FF, which fails on negative
-                     slack (``SIGNOFF_TOP_LAYOUT``)
+                     revised top's GDS with the patched bank merged, and the
+                     flow's own timing of the revised top at SS and FF, which
+                     fails on negative slack (``SIGNOFF_TOP_LAYOUT``)
 ``signoff_top``      ``signoff run signoff/l1d_top_rev2.toml`` into
                      ``build/signoff_top_rev2``
 ``flat_timing``      flat timing of the top with the eight banks, every mode,
@@ -59,10 +68,10 @@ top layout           ``l1d_top_gds``, ``l1d_top_bumps``,
 gate simulations     scan shift of both levels, the four-state reset, MBIST
                      from the TAP on one macro and on all 80, and a read of
                      STORE_STALLS after counted stall cycles
-                     (``gate_store_stalls``), on the revised top's netlist
-                     with the gate-level testbenches of its patched sources
-                     (``SIGNOFF_GATE_SIMS``)
-``views``            the hand-off views of the bank and the revised top (see
+                     (``gate_store_stalls``), on the bank ECO's and the
+                     revised top's netlists with the gate-level testbenches
+                     of the patched sources (``SIGNOFF_GATE_SIMS``)
+``views``            the hand-off views of the bank ECO and the revised top (see
                      the views document)
 ===================  ==========================================================
 
@@ -78,13 +87,22 @@ in ``runs/release.rst``), most of it in the top's DRC. For release 1.1 it
 took 57 minutes from a clean checkout with the same settings (run
 ``release-e``), on a faster machine, the top's DRC again the longest step.
 
-The 1.0 top is still signed off on its own with::
+The 1.0 levels are still signed off on their own, the bank first, since the
+1.0 top reads the 1.0 bank's report from ``build/signoff_bank``::
 
+    make signoff_bank SIGNOFF_BANK_CONFIG=signoff/l1d_bank.toml
     make signoff_top SIGNOFF_TOP_CONFIG=signoff/l1d_top.toml SIGNOFF_TOP_OUT=build/signoff_top
 
 Flat timing, the clock report and the target checks read the top's run from
 ``SIGNOFF_TOP_OUT``, so ``SIGNOFF_TOP_OUT=build/signoff_top`` points them at
 the 1.0 top.
+
+The revised top's ECO stage and the flow's own timing of it read the 1.0
+bank's abstract, so that the revised top rebuilds as released. The bank
+ECO's LEF is byte for byte the 1.0 bank's. Its Liberty views differ a little,
+by the area of three cells, by at most 0.24 ps in the arcs of the SS and FF
+views, and in some table indices of the TT view. Sign-off,
+flat timing, the clock report and the views read the bank ECO's.
 
 When ``signoff/pending`` lists nothing, both whole runs apply the release
 bars (``--release``). Their ``record`` check then compares each run's main

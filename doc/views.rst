@@ -2,8 +2,8 @@ Views
 -----
 
 The block is handed off as the routed top ``l1d_top`` of revision 2 with its
-eight ``l1d_bank`` instances, together with the views of the bank that the top
-was built from. You build every view from a clean checkout with::
+eight ``l1d_bank`` instances of the bank ECO, together with the views of that
+bank. You build every view from a clean checkout with::
 
     make views NUM_CORES=4
 
@@ -12,13 +12,17 @@ The views are written to ``build/views``, or to the folder that you give as
 first and the top's after them, because the top's layout and sign-off read the
 bank's abstract, GDS and sign-off report. It writes ``MANIFEST.txt`` last.
 
-The top's views come from the revised top in ``build/l1d_top_rev2``, which the
-ECO stage builds on the routed 1.0 top, and from its sign-off run in
-``build/signoff_top_rev2`` (``signoff/l1d_top_rev2.toml``). The views of the
-1.0 top are still made from its own layout and sign-off run if you name them::
+The bank's views come from the bank ECO in ``build/l1d_bank_eco``, which its
+ECO stage builds on the routed 1.0 bank, and from its sign-off run in
+``build/signoff_bank`` (``signoff/l1d_bank_eco.toml``). The top's views come
+from the revised top in ``build/l1d_top_rev2``, which the ECO stage of
+revision 2 builds on the routed 1.0 top, and from its sign-off run in
+``build/signoff_top_rev2`` (``signoff/l1d_top_rev2.toml``). The views of 1.0
+are still made from its own layouts and sign-off runs if you name them, after
+signing off the 1.0 levels as the sign-off flow document shows::
 
     make views SIGNOFF_TOP_CONFIG=signoff/l1d_top.toml SIGNOFF_TOP_OUT=build/signoff_top \
-        VIEWS_TOP=build/l1d_top VIEWS_DIR=build/views_1_0
+        VIEWS_BANK=build/l1d_bank VIEWS_TOP=build/l1d_top VIEWS_DIR=build/views_1_0
 
 Each view depends on the layout rule that makes its source, so make builds
 whatever is missing or out of date. The times and sizes below are those of
@@ -34,15 +38,15 @@ same command. They took about a minute there, and the folder held 763 MB.
 ============  ===============================  ===============================  ======================
 view          file in ``build/views``          source                           made by
 ============  ===============================  ===============================  ======================
-bank LEF      ``l1d_bank/l1d_bank.lef``        ``abstract/l1d_bank.lef``        ``l1d_bank_abstract``
-bank Liberty  ``l1d_bank/l1d_bank_ss.lib``,    ``abstract/l1d_bank_ss.lib``     ``l1d_bank_abstract``
+bank LEF      ``l1d_bank/l1d_bank.lef``        ``abstract/l1d_bank.lef``        ``l1d_bank_eco_abstract``
+bank Liberty  ``l1d_bank/l1d_bank_ss.lib``,    ``abstract/l1d_bank_ss.lib``     ``l1d_bank_eco_abstract``
               ``_tt``, ``_ff``                 and the others
-bank netlist  ``l1d_bank/l1d_bank.v``          ``l1d_bank_final.v``             ``l1d_bank_final_def``
+bank netlist  ``l1d_bank/l1d_bank.v``          ``l1d_bank_final.v``             ``l1d_bank_eco_final``
 bank SPEF     ``l1d_bank/l1d_bank_ss.spef``,   ``parasitics/SS.spef``, ``TT``,  ``signoff_bank``
               ``_tt``, ``_ff``                 ``FF`` of the bank's sign-off
 bank SDC      ``l1d_bank/l1d_bank_func.sdc``,  ``constraints/l1d_bank/*.sdc``   ``views``
               ``_shift``, ``_mbist``           on the routed bank
-bank GDS      ``l1d_bank/l1d_bank.gds``        ``l1d_bank_final.gds``           ``l1d_bank_final``
+bank GDS      ``l1d_bank/l1d_bank.gds``        ``l1d_bank_final.gds``           ``l1d_bank_eco_final``
 top GDS       ``l1d_top/l1d_top.gds``          ``6_final.gds``, banks merged    ``l1d_top_rev2_gds``
 top LEF       ``l1d_top/l1d_top.lef``          ``6_final.odb``                  ``views``
 top Liberty   ``l1d_top/l1d_top_ss.lib``,      ``6_final.odb`` and the          ``views``
@@ -54,10 +58,10 @@ top SDC       ``l1d_top/l1d_top_func.sdc``,    ``constraints/l1d_top/*.sdc``    
               ``_shift``, ``_mbist``           on the routed top
 ============  ===============================  ===============================  ======================
 
-The bank's sources lie in ``build/l1d_bank`` and the top's in
-``build/l1d_top_rev2/orfs/results/asap7/l1d_top/base``. For the 1.0 top they
-lie in ``build/l1d_top``, where ``l1d_top_gds`` and ``l1d_top_final`` make
-them. The modes are those that the sign-off configurations list, one SDC file
+The bank's sources lie in ``build/l1d_bank_eco`` and the top's in
+``build/l1d_top_rev2/orfs/results/asap7/l1d_top/base``. For 1.0 they lie in
+``build/l1d_bank`` and ``build/l1d_top``, where ``l1d_bank_final``,
+``l1d_top_gds`` and ``l1d_top_final`` make them. The modes are those that the sign-off configurations list, one SDC file
 each.
 
 Views from sign-off
@@ -129,7 +133,7 @@ of an earlier layout.
 variable                default                      holds
 ======================  ===========================  ====================================
 ``VIEWS_DIR``           ``build/views``              the views, logs and manifest
-``VIEWS_BANK``          ``build/l1d_bank``           the bank's build folder
+``VIEWS_BANK``          ``build/l1d_bank_eco``       the bank's build folder
 ``VIEWS_TOP``           ``build/l1d_top_rev2``       the top's build folder
 ``VIEWS_SIGNOFF_BANK``  ``build/signoff_bank``       the bank's sign-off run
 ``VIEWS_SIGNOFF_TOP``   ``build/signoff_top_rev2``   the top's sign-off run

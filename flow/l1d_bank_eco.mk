@@ -115,3 +115,56 @@ $(BANK_ECO_VIEWS)/l1d_bank_%.lib: $(BANK_ECO_KEYS)/abstract
 	@grep "^abstract:" $(BANK_ECO_LOGS)/abstract_$*.log
 
 l1d_bank_eco_abstract: $(BANK_ECO_VIEWS)/l1d_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_ECO_VIEWS)/l1d_bank_$(corner).lib)
+
+# Picture of the bank ECO's cells beside the merge count. The highlight needs the GUI, which runs offscreen.
+BANK_ECO_IMAGE_AREA ?= 26 58 46 74
+BANK_ECO_IMAGE := $(BANK_ECO)/l1d_bank_eco.png
+
+.PHONY: l1d_bank_eco_image
+
+$(BANK_ECO_IMAGE): $(BANK_ECO_DEF) $(BANK_ECO_RESULTS)/eco_changes.txt flow/l1d_bank_eco/save_image.tcl
+	@echo "bank ECO: picture of the ECO cells"
+	QT_QPA_PLATFORM=offscreen L1D_BANK_ECO_DEF=$(abspath $(BANK_ECO_DEF)) L1D_BANK_ECO_IMAGE=$(abspath $@) \
+		L1D_BANK_ECO_CHANGES=$(BANK_ECO_RESULTS)/eco_changes.txt L1D_BANK_ECO_IMAGE_AREA="$(BANK_ECO_IMAGE_AREA)" \
+		$(BANK_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/l1d_bank_eco/save_image.tcl) OR_ARGS=-gui \
+		OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) > $(BANK_ECO_LOGS)/image.log 2>&1 \
+		|| { tail -30 $(BANK_ECO_LOGS)/image.log; exit 1; }
+
+doc/images/l1d_bank_eco.png: $(BANK_ECO_IMAGE)
+	cp $< $@
+
+l1d_bank_eco_image: doc/images/l1d_bank_eco.png
+
+# DRC windows that hold the bank ECO's new cells and rerouted wires, the windows that each seed would draw on the
+# bank ECO (read from the clipped windows of a drc run stopped before its deck runs), and those drawn by the bank
+# ECO's whole run and by further draws (signoff run signoff/l1d_bank_eco.toml --only drc --seed N
+# --out build/drc_bank_eco_seedN)
+BANK_ECO_WINDOWS := $(BANK_ECO)/eco_windows.txt
+DRC_BANK_ECO_PROBE_SEEDS ?= 1 2 3 4
+DRC_BANK_ECO_PROBE_OUT ?= build/drc_bank_eco_probe
+DRC_BANK_ECO_RUNS ?= $(SIGNOFF_BANK_OUT) $(sort $(wildcard build/drc_bank_eco_seed*))
+
+.PHONY: drc_bank_eco_probe drc_bank_eco_windows
+
+$(BANK_ECO_WINDOWS): $(BANK_ECO_DEF) scripts/eco_windows.py
+	$(PYTHON) scripts/eco_windows.py $(BANK_ECO_RESULTS)/eco_changes.txt $(BANK_ECO_DEF) --out $@
+
+drc_bank_eco_probe: $(BANK_ECO_WINDOWS)
+	@mkdir -p $(DRC_BANK_ECO_PROBE_OUT)
+	@for seed in $(DRC_BANK_ECO_PROBE_SEEDS); do \
+		out=$(DRC_BANK_ECO_PROBE_OUT)/seed$$seed; rm -rf $$out; \
+		signoff run $(SIGNOFF_BANK_CONFIG) --only drc --seed $$seed -j 1 --out $$out > $$out.log 2>&1 & run=$$!; \
+		waited=0; \
+		until [ -f $$out/report.json ] || [ $$(ls $$out/drc/window*.log.cmd 2>/dev/null | wc -l) -gt 0 ]; do \
+			sleep 5; waited=$$((waited + 5)); \
+			if [ $$waited -ge 900 ]; then echo "drc probe: seed $$seed clipped no window in 900 s"; break; fi; \
+		done; \
+		pkill -f -- "--out $$out\b"; kill $$run 2>/dev/null; wait $$run 2>/dev/null; \
+		$(PYTHON_EXE) scripts/drc_windows.py --list --changes $(BANK_ECO_WINDOWS) $$out | grep -v ': [0-9]*,[0-9]* ' \
+			|| exit 1; \
+	done
+
+drc_bank_eco_windows: $(BANK_ECO_WINDOWS)
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(PYTHON_EXE) scripts/drc_windows.py --changes $(BANK_ECO_WINDOWS) $(DRC_BANK_ECO_RUNS) > $(DRC_WINDOWS_OUT)/bank_eco.txt; \
+		status=$$?; cat $(DRC_WINDOWS_OUT)/bank_eco.txt; exit $$status
