@@ -92,12 +92,12 @@ lines, branches, own       98.6%, 98.1%                98.6%, 98.1%
 The whole run's DRC sample drew the window of the new cells (3,6) but not
 the neighbouring window (4,6) that one rerouted net reaches. Of seeds 1 to 8
 read ahead (``make drc_bank_eco_probe``), seed 7 draws both.
-The draw ``drc-bank-eco`` (``signoff run signoff/l1d_bank_eco.toml --only drc
+The draw ``bank-eco-d7`` (``signoff run signoff/l1d_bank_eco.toml --only drc
 --seed 7 -j 2 --out build/drc_bank_eco_seed7``) passed in 592 s, so both
 changed windows are drawn, and together with the whole run 57 of the 143
 windows (``make drc_bank_eco_windows``).
 
-The revised top's whole run ``rev2-eco-bank`` (``signoff/l1d_top_rev2.toml``
+The revised top's whole run ``rev2-eco-b`` (``signoff/l1d_top_rev2.toml``
 with ``--record``, ``build/signoff_top_rev2``), which reads the bank ECO as
 its level below and merges its GDS, gave SIGNOFF PASS with 30 checks passed
 and goals 6 of 6, with the figures of ``rev2-final``.

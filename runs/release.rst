@@ -246,3 +246,39 @@ top's routed netlist that of run ``top-v8`` (``12cfcc4bb5b4``), as listed in
 Not done in the release run: the protocol models (``make model``), the
 testbench's bad cases and the bank-alone testbench, which are not steps of
 ``make signoff``.
+
+Release 1.2
+-----------
+
+Run ``release-f`` on commit ``0dcf22d`` (the bank ECO and revision 2) passed
+every step in 52 minutes, from 11:39 to 12:31, and printed ``signoff: every
+step passed``.
+
+===================  ==========  ==========================================
+step                 verdict     figures
+===================  ==========  ==========================================
+bank layout          built       the 1.0 bank, the patched sources, the
+                                 bank ECO to GDS and its abstract
+``signoff_bank``     PASS        bank ECO, 31 passed, ``[frozen]`` 6 of 6,
+                                 goals 3 of 3, record 29 of 29, the planted
+                                 1.0 merge caught
+top layout           built       the 1.0 top, revision 2's ECO, its GDS with
+                                 the bank ECO merged, flow timing
+``signoff_top``      PASS        31 passed, ``[frozen]`` 11 of 11, goals 6
+                                 of 6, record 30 of 30
+``flat_timing``      pass        setup +27.8 ps SS, hold +5.8 ps FF, slew
+                                 +25.9 ps, capacitance +8.9 fF
+``clock_report``     pass        mean 666.8 ps SS, 387.1 ps FF over 6,275
+                                 top registers
+``signoff_targets``  pass        0 failing; 198,782 placed instances
+gate simulations     pass        36 chains, reset (424 cycles), MBIST one
+                                 and all, STORE_STALLS
+``views``            pass        24 files and the manifest
+===================  ==========  ==========================================
+
+Both whole runs gave SIGNOFF PASS with ``--release``. The routed netlists of
+the 1.0 bank (``9b55c3a7fbf1``), the 1.0 top (``12cfcc4bb5b4``) and the
+revised top (``138ccdaeb65c``) have the sha256 of ``release-e``'s, and the
+bank ECO's (``d07b31f3b4fc``) that of the runs of ``runs/l1d_bank_eco.rst``.
+The protocol models and the testbench's bad cases are not steps of the
+release run and were not run on this commit.

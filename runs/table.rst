@@ -65,6 +65,10 @@ release-c    make signoff in a clean clone of 2243673: failed          +32.1    
 release-d    make signoff in a clean clone of b482007: cut off         n/a       n/a       n/a    n/a       n/a  n/a
 release-e    make signoff in a clean clone of b482007: every step      +32.1     0         +5.3   n/a       0    7,007
 rev2-drc     six DRC draws of the revised top, b482007 rebuilt         n/a       n/a       n/a    n/a       0    7,007
+bank-eco     bank ECO on the routed 1.0 bank, whole run, --record      +119.1    0         +13.6  n/a       0    6,864
+bank-eco-d7  DRC draw of the bank ECO on seed 7                        n/a       n/a       n/a    n/a       0    6,864
+rev2-eco-b   revised top over the bank ECO, whole run, --record        +32.1     0         +5.3   n/a       0    7,007
+release-f    make signoff in a clean clone of 0dcf22d: every step      +32.1     0         +5.3   n/a       0    7,007
 ===========  ========================================================  ========  ========  =====  ========  ===  ==========
 
 The ``rev2`` rows are the ECO of revision 2 on the routed 1.0 top
@@ -80,6 +84,11 @@ read the patched RTL, and ``release-d`` was cut off by a machine shutdown.
 revised top's routed netlist equal to ``release-e``'s) and drew the revised
 top's DRC six times, 84 of the 99 windows that the ECO changed
 (``drc_windows.rst``); its DRC column is the deck's violations.
+``bank-eco``, ``bank-eco-d7`` and ``rev2-eco-b`` are the bank ECO's runs
+on ``33b8815`` (``l1d_bank_eco.rst``), the first two with the bank's slack and
+area, and ``release-f`` signed off version 1.2. ``bank-eco`` and
+``rev2-eco-b`` wrote the bank ECO's rows of ``runs/signoff.csv`` and the
+revised top's again.
 ``bank-final`` and ``top-final`` are runs of the folders ``signoff_bank``
 and ``signoff_top`` on commit ``fd98d42``, which wrote ``runs/signoff.csv``
 in ``ff3af05``; earlier rows name older runs of the same folders. The
@@ -99,7 +108,7 @@ them), ``l1d_bank_outline.rst`` (the bank sized for its routed content),
 instances by kind), ``l1d_top_correlation.rst`` (the flow's slack against
 sign-off's), ``gate_simulation.rst`` (scan shift, four-state reset and MBIST
 from the TAP), ``flat_timing.rst``, ``l1d_top_ir.rst`` (the top's IR drop
-and its grid), ``l1d_top_rev2_eco.rst`` (the ECO of revision 2), ``drc_windows.rst`` (the DRC windows drawn) and ``release.rst`` (the
+and its grid), ``l1d_top_rev2_eco.rst`` (the ECO of revision 2), ``l1d_bank_eco.rst`` (the bank ECO), ``drc_windows.rst`` (the DRC windows drawn) and ``release.rst`` (the
 clean-checkout runs of ``make signoff``). Each names
 the runs of its rows. The top's placed rows time the top with the bank's SS
 abstract, and the routed rows hold at FF. Their area is the top's own cells
