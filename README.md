@@ -35,8 +35,8 @@ revised top of revision 2 (1.1). One `make signoff` from a fresh clone of
 `0dcf22d` into an empty build folder rebuilt both levels of 1.0, the bank
 ECO and revision 2, and passed every step in 52 minutes: SIGNOFF PASS with
 `--release` for the bank ECO (31 passed, `[frozen]` 6 of 6, goals 3 of 3,
-record of 27 figures, the planted 1.0 merge caught) and the revised top over
-it (31 passed, `[frozen]` 11 of 11, goals 6 of 6, record of 28 figures),
+record 29 of 29, the planted 1.0 merge caught) and the revised top over
+it (31 passed, `[frozen]` 11 of 11, goals 6 of 6, record 30 of 30),
 flat timing, the clock report, the target checks, the gate-level simulations
 and the views (`runs/release.rst`). It rebuilt the 1.0 bank's and both tops'
 routed netlists byte for byte. Versions 1.0 (`d15488a`, tag `v1.0`) and 1.1
